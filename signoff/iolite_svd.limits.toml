@@ -73,3 +73,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 19040
+
+# outline frozen at RTL freeze: 62% utilization at 1.8:1 of the synthesized
+# netlist, a core of 294.948 x 163.890 um and a die of 297.108 x 166.050 um
+[[goal]]
+figure = "die_area_um2"
+max = 49340
