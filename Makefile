@@ -342,30 +342,23 @@ layout-checks: $(ECO_DEF)
 	$(SIGNOFF) run $(CONFIG) --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_layout
 
 # continuous integration
-CI_STEPS := sources model units-arithmetic units-update units-control place early check-floorplan \
-  check-power-sources equiv eco layout-checks check-routed equiv-last check-slvt-routed
-
+# scripts/ci.sh runs the steps below in lanes side by side and counts them.
+# A step that checks a database takes it as built, so the nested calls below
+# mark it old too.
 .PHONY: check-routed equiv-last check-slvt-routed
 check-routed: $(ECO_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(ECO_DEF)
 
 equiv-last: $(ECO_DEF)
-	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/eco.v
+	$(MAKE) -o $(BUILD)/eco.v equiv-layout LAYOUT_NETLIST=$(BUILD)/eco.v
 
 check-slvt-routed: $(ECO_DEF)
-	$(MAKE) check-slvt SLVT_LAYOUT=$(ECO_DEF)
+	$(MAKE) -o $(ECO_DEF) check-slvt SLVT_LAYOUT=$(ECO_DEF)
 
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_count.txt; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" bash scripts/ci.sh
 
 .PHONY: clean
 clean:

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+set -u
+
+# The steps of continuous integration run in three lanes side by side: the
+# sign-off's source checks, the model and unit testbenches, and the flow
+# with the checks of each of its databases. A check of a database calls make
+# with that database marked old (-o), so that it never rebuilds a stage, nor
+# rewrites a stamp that the flow's own call may be writing at that moment.
+
+make_command=${MAKE:-make}
+build=build/iolite_svd
+log_dir=$build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+start_time=$SECONDS
+
+# cores of each lane, 15 in all at the busiest point
+sources_jobs=4
+early_jobs=3
+layout_jobs=9
+
+run_step() {
+    local name=$1
+    shift
+    local began=$((SECONDS - start_time))
+    local result=failed
+    if $make_command --no-print-directory "$@" > "$log_dir/$name.log" 2>&1; then
+        result=passed
+    fi
+    local ended=$((SECONDS - start_time))
+    printf '%s\t%s\t%d\t%d\n' "$name" "$result" "$began" "$ended" > "$log_dir/$name.result"
+
+    # one step's log at a time, whole
+    {
+        flock 9
+        echo "== $name"
+        cat "$log_dir/$name.log"
+        if [ "$result" = failed ]; then
+            echo "== $name failed"
+        fi
+    } 9> "$log_dir/print.lock"
+}
+
+# lanes
+sources_lane() {
+    run_step sources sources SIGNOFF_JOBS=$sources_jobs
+}
+
+tests_lane() {
+    run_step model model
+    run_step units-arithmetic units-arithmetic
+    run_step units-update units-update
+    run_step units-control units-control
+}
+
+flow_lane() {
+    run_step place place
+    run_step early -o $build/3_place.def early SIGNOFF_JOBS=$early_jobs &
+    run_step check-floorplan -o $build/3_place.def check-floorplan &
+    run_step check-power-sources -o $build/2_2_pdn.odb check-power-sources &
+    run_step equiv -o $build/1_synth.v equiv &
+
+    run_step eco eco
+    wait
+
+    run_step layout-checks -o $build/eco.def layout-checks SIGNOFF_JOBS=$layout_jobs &
+    run_step check-routed -o $build/eco.def check-routed &
+    run_step equiv-last -o $build/eco.def equiv-last &
+    run_step check-slvt-routed -o $build/eco.def check-slvt-routed &
+    wait
+}
+
+sources_lane &
+tests_lane &
+flow_lane &
+wait
+
+# timeline and count
+steps="sources model units-arithmetic units-update units-control place early check-floorplan
+    check-power-sources equiv eco layout-checks check-routed equiv-last check-slvt-routed"
+passed=0
+failed=0
+echo "== timeline (s from the start)"
+printf '%-20s %-7s %6s %6s %6s\n' step result start end length
+for step in $steps; do
+    if [ -f "$log_dir/$step.result" ]; then
+        IFS=$'\t' read -r name result began ended < "$log_dir/$step.result"
+    else
+        result=failed
+        began=0
+        ended=0
+    fi
+    printf '%-20s %-7s %6d %6d %6d\n' "$step" "$result" "$began" "$ended" $((ended - began))
+    if [ "$result" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "whole run: $((SECONDS - start_time)) s"
+echo "$passed passed, $failed failed" | tee "$build/ci_count.txt"
+test "$failed" -eq 0
