@@ -708,6 +708,30 @@ def main():
                   f"{len(chains)} chains of " + " ".join(str(len(chain)) for chain in chains)
                   + f" cover {len(stitched)} of {len(scan_flops)} scan flip-flops")
 
+    # output ports alone on their nets
+    # A timing model gives a port that shares its driver with another port or
+    # with logic the worst load of the other sinks, so every output is driven
+    # by a cell of its own. The ports are buffered at global routing.
+    if design.wiring:
+        faults = []
+        outputs = [pin for pin in design.pins.values() if pin.direction == "OUTPUT" and pin.use == "SIGNAL"]
+        for pin in outputs:
+            net = pin_nets.get(pin.name)
+            if net is None:
+                faults.append(f"{clean(pin.name)} has no net")
+                continue
+            others = [clean(name) for inst, name in design.nets[net] if inst == "PIN" and name != pin.name]
+            others += [f"{clean(inst)}/{name}" for inst, name in loads.get(net, [])]
+            drivers_here = [inst for inst, name in design.nets[net]
+                            if inst != "PIN" and lef_pins.get(design.components[inst].master, {}).get(name) == "OUTPUT"]
+            if len(drivers_here) != 1:
+                faults.append(f"{clean(pin.name)} has {len(drivers_here)} drivers")
+            if others:
+                faults.append(f"{clean(pin.name)} shares net {clean(net)} with " + ", ".join(others[:4]))
+        checks.report("output nets", faults, f"{len(outputs)} output ports, each alone on its net with one driver")
+    else:
+        print("SKIP output nets: the ports are buffered at global routing, so unrouted layouts are not judged")
+
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

@@ -82,13 +82,19 @@ unset_clock_uncertainty -hold $sram_clocks
 
 # port buffers
 # Sign-off wants a buffer or an inverter between every port that switches
-# and the logic. Repairs leave one at most ports, and the rest, such as the
-# inputs of the reset synchronizers and the scan outputs, get one here,
-# after the last repair that could take it out again.
+# and the logic, and an output must drive nothing else. Repairs leave one at
+# most inputs, and the rest, such as the inputs of the reset synchronizers,
+# the scan outputs and the outputs whose registers also feed the logic, get
+# one here, after the last repair that could take it out again. An output's
+# buffer drives the port alone.
 set ports [unbuffered_ports $block]
 foreach name $ports {
-    set net [[$block findBTerm $name] getNet]
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name port_buffer -net_name port_net
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
+    }
 }
 puts "ports buffered: [llength $ports]"
 detailed_placement

@@ -117,9 +117,11 @@ proc route_violations {report} {
 }
 
 # Ports whose net meets a gate or a register with no buffer or inverter
-# between, counting the loads of an input and the driver of an output.
-# Clock ports and the scan enable, which is constant in every mode, are
-# left out.
+# between, counting the loads of an input and the driver of an output, and
+# outputs that share their net with another port or with a load. A timing
+# model gives such an output the worst load of the other sinks, and the
+# top's load on it would slow the block's own paths. Clock ports and the
+# scan enable, which is constant in every mode, are left out.
 proc unbuffered_ports {block} {
     set skip [list $::scan_enable]
     foreach clock [all_clocks] {
@@ -132,7 +134,15 @@ proc unbuffered_ports {block} {
             continue
         }
         set input [expr {[$bterm getIoType] eq "INPUT"}]
+        if {!$input && [llength [$net getBTerms]] > 1} {
+            lappend found [$bterm getName]
+            continue
+        }
         foreach iterm [$net getITerms] {
+            if {!$input && [$iterm isInputSignal]} {
+                lappend found [$bterm getName]
+                break
+            }
             if {[$iterm isOutputSignal] == $input} {
                 continue
             }
