@@ -220,9 +220,167 @@ handoff-slow handoff-fast: $(ECO_DB) $(ECO_GDS)
 	$(call layout,flow/handoff.tcl,$(BUILD)/12_$@.log)
 
 handoff: handoff-slow handoff-fast
+	$(MAKE) --no-print-directory handoff-sdc columns-handoff
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) flow/columns.tcl $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory check-abstract
 	@ls -l $(HANDOFF_DIR)
+
+# abstract against the keep-out and pins of the layout
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+
+.PHONY: check-abstract
+check-abstract:
+	$(PYTHON) flow/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ECO_DEF)
+
+# release views
+# They are committed, and the sign-off holds them equal to the ones just
+# built ([[rebuilt]] in its configuration).
+RELEASE_DIR ?= release
+RELEASE_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
+
+.PHONY: release
+release: handoff
+	@mkdir -p $(RELEASE_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/
+	@ls -l $(addprefix $(RELEASE_DIR)/,$(RELEASE_VIEWS))
+
+# placement script for the top
+# The hand-off copy of the column stage is generated with a DEF of the
+# power grid stage, and is checked by a run in a folder outside the
+# repository, with nothing from the flow but the kit, against the flow's plan.
+COLUMNS_RUN ?= /tmp/$(TOP)_columns
+
+.PHONY: columns-handoff check-columns-handoff
+columns-handoff: $(PDN_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call layout,flow/columns_handoff.tcl,$(BUILD)/12_columns_handoff.log)
+	@tail -1 $(BUILD)/12_columns_handoff.log
+
+# The run gets an empty environment but for PATH and PLATFORM_DIR, so that
+# it cannot lean on the variables that the flow exports.
+check-columns-handoff: columns-handoff $(COLUMNS_DB)
+	rm -rf $(COLUMNS_RUN)
+	mkdir -p $(COLUMNS_RUN)
+	cp $(HANDOFF_DIR)/columns.tcl $(HANDOFF_DIR)/$(TOP)_pdn.def $(COLUMNS_RUN)/
+	cd $(COLUMNS_RUN) && env -i PATH="$$PATH" PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log columns.log columns.tcl > /dev/null \
+	  || { tail -30 $(COLUMNS_RUN)/columns.log; exit 1; }
+	$(PYTHON) flow/compare_columns.py $(COLUMNS_RUN)/$(TOP)_columns.tsv $(BUILD)/3_1_columns.tsv \
+	  --log $(COLUMNS_RUN)/columns.log --def $(COLUMNS_RUN)/$(TOP)_columns.def
+
+# hand-off SDC and the checks of the hand-off timing views
+# The targets name no layout file as a prerequisite, so that they never
+# rebuild a stage. They read the ECO database and its views as they stand.
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+TIMING_DIR ?= $(BUILD)/handoff_timing
+HANDOFF_CHECK_DIR ?= /tmp/$(TOP)_handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+corner_tag = $(if $(filter slow,$(1)),ss,ff)
+corner_kit = $(if $(filter slow,$(1)),SS,FF)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)_$(call corner_tag,$(corner)).sdc))
+
+# The kit's libraries of one corner, named file by file, since the fast
+# corner holds two dates of one group.
+KIT_GROUPS := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SIMPLE:211120.lib.gz SEQ:220123.lib
+kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach entry,$(KIT_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(entry)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(entry))))) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# plain SDC, one file a mode and corner
+define handoff_sdc_rule
+.PHONY: handoff-sdc-$(1)-$(2)
+handoff-sdc-$(1)-$(2): export HANDOFF_MODE := $(1)
+handoff-sdc-$(1)-$(2): export HANDOFF_CORNER := $(2)
+handoff-sdc-$(1)-$(2): export HANDOFF_DIR := $(HANDOFF_SDC_DIR)
+handoff-sdc-$(1)-$(2):
+	@mkdir -p $(TIMING_DIR)
+	$$(call layout,flow/handoff_sdc.tcl,$(TIMING_DIR)/handoff_sdc_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(mode)-$(corner)))
+	$(PYTHON) flow/check_plain_sdc.py --repository . $(HANDOFF_SDCS)
+
+# The views are read in a folder outside the repository, with the kit's
+# libraries only, and the script that times them is copied there too.
+CHECK_FOLDER = $(abspath $(HANDOFF_CHECK_DIR))
+CHECK_VIEWS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+
+.PHONY: handoff-check-copy
+handoff-check-copy:
+	@case "$(CHECK_FOLDER)/" in "$(CURDIR)/"*|"$(realpath $(CURDIR))/"*|"$(realpath build)/"*|//) \
+	  echo "HANDOFF_CHECK_DIR $(CHECK_FOLDER) is not outside the repository and its build"; exit 1;; esac
+	rm -rf $(CHECK_FOLDER)
+	mkdir -p $(CHECK_FOLDER)
+	cp $(CHECK_VIEWS) $(HANDOFF_SDCS) flow/port_timing.tcl $(CHECK_FOLDER)/
+	$(PYTHON) flow/check_plain_sdc.py --repository . $(addprefix $(CHECK_FOLDER)/,$(notdir $(HANDOFF_SDCS)))
+
+# $(call timing_session,TARGET,LIBS,SDC,TABLE): the exports of one session
+define timing_session
+$(1): export TIMING_LIBS := $(2)
+$(1): export TIMING_SDC := $(3)
+$(1): export TIMING_TABLE := $(4)
+endef
+
+define handoff_read_rule
+.PHONY: handoff-read-$(1)-$(2) handoff-flat-$(1)-$(2)
+$(call timing_session,handoff-read-$(1)-$(2),$(call kit_libs,$(call corner_kit,$(2))),$(CHECK_FOLDER)/$(1)_$(3).sdc,$(CHECK_FOLDER)/$(1)_$(3).tsv)
+handoff-read-$(1)-$(2): export TIMING_FOLDER := $(CHECK_FOLDER)
+handoff-read-$(1)-$(2): export TIMING_NETLIST := $(CHECK_FOLDER)/$(TOP).v
+handoff-read-$(1)-$(2): export TIMING_SPEF := $(CHECK_FOLDER)/$(TOP).spef
+handoff-read-$(1)-$(2): handoff-check-copy
+	$$(call layout,$(CHECK_FOLDER)/port_timing.tcl,$(CHECK_FOLDER)/$(1)_$(3).log)
+
+$(call timing_session,handoff-flat-$(1)-$(2),$(call kit_libs,$(call corner_kit,$(2))),$(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)),$(TIMING_DIR)/flat_$(1)_$(3).tsv)
+handoff-flat-$(1)-$(2): export TIMING_DB := $(ECO_DB)
+handoff-flat-$(1)-$(2): export TIMING_SPEF := $(BUILD)/eco.spef
+handoff-flat-$(1)-$(2): export TIMING_PROPAGATE := 1
+handoff-flat-$(1)-$(2): export TIMING_TABLE_NO_CREDIT := $(TIMING_DIR)/flat_$(1)_$(3)_no_credit.tsv
+handoff-flat-$(1)-$(2):
+	@mkdir -p $(TIMING_DIR)
+	$$(call layout,flow/port_timing.tcl,$(TIMING_DIR)/flat_$(1)_$(3).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_rule,$(mode),$(corner),$(call corner_tag,$(corner))))))
+
+# port slacks of the hand-off SDC against the flow SDC, each mode and corner
+.PHONY: handoff-check
+handoff-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-$(mode)-$(corner) handoff-flat-$(mode)-$(corner)))
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for tag in ss ff; do \
+	  $(PYTHON) flow/check_reads.py $(CHECK_FOLDER)/$${mode}_$$tag.log --within $(CHECK_FOLDER) --within $(PLATFORM_DIR) \
+	    --expect $(TOP).v --expect $(TOP).spef --expect $${mode}_$$tag.sdc || status=1; \
+	  $(PYTHON) flow/compare_ports.py --rule handoff --names flow,handoff \
+	    --title "$$mode $$tag, hand-off SDC against the flow SDC" \
+	    --exact $(TIMING_DIR)/flat_$${mode}_$${tag}_no_credit.tsv --report $(TIMING_DIR)/handoff_$${mode}_$$tag.rpt \
+	    $(TIMING_DIR)/flat_$${mode}_$$tag.tsv $(CHECK_FOLDER)/$${mode}_$$tag.tsv || status=1; \
+	done; done; \
+	exit $$status
+
+# the timing models in a wrapper at the top, against the netlist, both under
+# the hand-off SDC of their corner
+define handoff_model_rule
+.PHONY: handoff-model-$(1)
+$(call timing_session,handoff-model-$(1),$(call kit_libs,$(call corner_kit,$(1))),$(CHECK_FOLDER)/func_$(2).sdc,$(CHECK_FOLDER)/model_func_$(2).tsv)
+handoff-model-$(1): export TIMING_FOLDER := $(CHECK_FOLDER)
+handoff-model-$(1): export TIMING_MODEL := $(CHECK_FOLDER)/$(TOP)_$(2).lib
+handoff-model-$(1): handoff-check-copy
+	$$(call layout,$(CHECK_FOLDER)/port_timing.tcl,$(CHECK_FOLDER)/model_func_$(2).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner),$(call corner_tag,$(corner)))))
+
+.PHONY: handoff-model
+handoff-model: $(foreach corner,$(HANDOFF_CORNERS),handoff-read-func-$(corner) handoff-model-$(corner))
+	@mkdir -p $(TIMING_DIR)
+	@status=0; \
+	for tag in ss ff; do \
+	  $(PYTHON) flow/check_reads.py $(CHECK_FOLDER)/model_func_$$tag.log --within $(CHECK_FOLDER) --within $(PLATFORM_DIR) \
+	    --expect $(TOP)_$$tag.lib --expect func_$$tag.sdc || status=1; \
+	  $(PYTHON) flow/compare_ports.py --rule model --model $(CHECK_FOLDER)/$(TOP)_$$tag.lib --names netlist,model \
+	    --title "func $$tag, timing model against the netlist" \
+	    --report $(TIMING_DIR)/model_func_$$tag.rpt $(CHECK_FOLDER)/func_$$tag.tsv $(CHECK_FOLDER)/model_func_$$tag.tsv || status=1; \
+	done; \
+	exit $$status
 
 # checks on the placed design
 .PHONY: check-floorplan early
@@ -326,7 +484,7 @@ sources:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
