@@ -141,3 +141,49 @@ Counts are from synthesis at the slow corner with the lane kept as a module (run
      - moderate
      - None in the design. The margin and the backpressure rule are stated in :doc:`interface`, and the precoder must take a symbol's beats within that margin to keep the symbol rate.
      - workload run at the symbol rate printing ``symbol_cycles``, compared with the 19,040-cycle limit
+
+Hand-off
+--------
+
+The views for the top were worked through against what the top's team does with them.
+Run names refer to the table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off constraints were copies of the flow's, which source procedures of the sign-off installation for the mean clock arrival, so no timing tool at the top could read them.
+     - serious
+     - The hand-off constraints are generated as plain SDC, one file a mode and corner, with the arrivals of the routed tree written as numbers.
+     - ``make handoff-check``, runs handoff-1 and handoff-2
+   * - H2
+     - The abstract blocked M1 to M3 over the whole outline, the keep-out included, so the top could neither place the process and voltage monitor there nor reach it.
+     - serious
+     - The abstract is cut open over the keep-out up to M3, and carries the footprint less the keep-out on OVERLAP.
+     - ``make check-abstract``, runs handoff-1 and handoff-2
+   * - H3
+     - The last flip-flops of two scan chains drove a scan output and a functional output through one net, and the timing model gave the functional outputs ``out_sigma[6]`` and ``out_u[10]`` the scan port's worst load, 274 ps of false delay at SS. The nets of 214 outputs also fed gates of the block, whose paths the top's load would slow.
+     - serious
+     - Every output port is driven by a buffer that drives nothing else.
+     - ``make handoff-model`` and the floorplan check's output-net rule, runs handoff-1, flow-4 and handoff-2
+   * - H4
+     - The placement script needed the flow's settings and its databases, which the top does not have.
+     - moderate
+     - The script is generated from the flow's column stage with its settings written in, and runs on a DEF of the power grid stage.
+     - ``make check-columns-handoff``, runs handoff-1 and handoff-2
+   * - H5
+     - The timing models leave out the exceptions given with ``-through`` or ``-to``, keep the clock insertion in the reset arcs, and read the ingress hold up to 5 ps better than the netlist.
+     - moderate
+     - None in the models. The integration notes send the resets to the netlist and ask for 5 ps of hold margin at the ingress inputs.
+     - ``make handoff-model``, run handoff-2
+   * - H6
+     - The kit's technology LEF defines the OVERLAP layer only in a comment, so a top that reads it unchanged drops the footprint with a warning, and the macro blocks its whole rectangle.
+     - moderate
+     - None in the block. The integration notes ask the top to read a copy of the technology LEF with the layer restored.
+     - read-back of the abstract with either technology LEF, runs handoff-1 and handoff-2

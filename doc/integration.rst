@@ -16,28 +16,121 @@ Views
      - ``make handoff``
      - ``build/handoff/iolite_svd.gds``
    * - LEF abstract
-     - ``make handoff``
-     - ``build/handoff/iolite_svd.lef``
+     - ``make handoff``, committed by ``make release``
+     - ``release/iolite_svd.lef``
    * - Liberty at SS and FF
-     - ``make handoff``
-     - ``build/handoff/iolite_svd_ss.lib``, ``iolite_svd_ff.lib``
+     - ``make handoff``, committed by ``make release``
+     - ``release/iolite_svd_ss.lib``, ``iolite_svd_ff.lib``
    * - Netlist
      - ``make handoff``
      - ``build/handoff/iolite_svd.v``
    * - Parasitics
      - ``make handoff``
      - ``build/handoff/iolite_svd.spef``
-   * - Constraints by mode
-     - ``make handoff``, from the repository
-     - ``build/handoff/func.sdc``, ``shift.sdc``
-   * - Placement script
-     - ``make handoff``, from the repository
-     - ``build/handoff/columns.tcl``
+   * - Constraints by mode and corner
+     - ``make handoff``
+     - ``build/handoff/func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
+   * - Placement script and its database
+     - ``make handoff``
+     - ``build/handoff/columns.tcl``, ``iolite_svd_pdn.def``
 
-The views come from the database of the ECO stage, the last of the flow.
+The views come from the database of the ECO stage, the last of the flow, and the files in ``build/handoff`` are written again by every ``make handoff``.
+The three views in ``release/`` are generated files, each opening with the command that made it.
+The sign-off compares them with the ones just built in every whole run, so the committed copies are those of the signed-off layout.
+
+Every output port is driven by a buffer or an inverter that drives nothing else.
+The top's load on an output therefore changes no path inside the block, and the timing models need no assumption about other sinks of a port's net.
+The floorplan check holds this on the routed layout.
+
+Constraints
+-----------
+
+The flow's constraints count each port budget from the mean clock arrival of the routed tree, which procedures of the sign-off installation measure while the file is read.
+The hand-off constraints carry the same budgets as plain numbers, so that any timing tool reads them with the netlist and the parasitics alone.
+They are generated from the flow's constraints on the ECO database, and every other line is that of the flow, the reasons for the exceptions included, with one line added to propagate the clocks.
+The arrival differs by corner, so there is one file for each mode and corner, and each names its layout and corner in its first lines.
+
+Each port delay counts from the clock edge at the clock port.
+It is the flow's budget plus the propagated clock arrival at the register that the flow measures its budgets from, the register nearest the mean.
+An input takes the late arrival for setup and the early arrival for hold, and an output the early arrival for setup and the late arrival for hold, subtracted, because these are the arrivals with which the flow times its ports.
+The ingress inputs at SS, for example, get ``-max 618.060`` and ``-min 251.982``, and the egress outputs ``-max 108.018`` and ``-min -298.060`` (run handoff-2).
+
+.. list-table:: Clock arrival at the reference registers (ps), run handoff-2
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Early
+     - Late
+   * - ``clk``
+     - SS
+     - 251.982
+     - 298.060
+   * - ``clk``
+     - FF
+     - 156.484
+     - 180.469
+   * - ``reg_clk``
+     - SS
+     - 76.010
+     - 90.090
+   * - ``reg_clk``
+     - FF
+     - 43.460
+     - 50.819
+
+The inputs then time exactly as in the flow.
+At an output the flow also credits the part of the tree that the launching register shares with the reference register, which a number cannot carry.
+The hand-off constraints therefore read output slack lower than the flow by that credit, 13.0 ps at SS and 7.3 ps at FF on the ``clk`` outputs, and up to 26.4 ps on the scan outputs at SS (run handoff-2).
+The credit belongs to the block's tree and not to the top's, so the lower figure is the one to budget with.
+Written as the mean arrival alone, every input would read about 23 ps optimistic at SS, because the derates set the early and late arrival of the reference register 46 ps apart.
+
+``make handoff-check`` copies the netlist, the parasitics, the models and the hand-off constraints to a folder outside the repository (``HANDOFF_CHECK_DIR``, by default ``/tmp/iolite_svd_handoff``) and times them there with the kit's libraries alone, in both modes at both corners.
+It compares the worst setup and hold slack through each port with the flow's timing of the ECO database under the flow's constraints, and fails on any of these:
+
+* a data port more than 0.01 ps from the flow timed without reconvergence credit, since the delays are written to 0.001 ps
+* a data port above the flow's own slack, or below it by more than the spread between the reference register's early and late arrival, which bounds the credit
+* a clock port outside those two slacks, since its slack also covers the paths between registers
+* a file that sources another, defines a procedure, runs anything but SDC commands or names a file path
+* a session that reads a file outside that folder and the kit
+
+Timing models
+-------------
+
 Each timing model is written in a session that loads only its own corner, and from the functional constraints without their input drivers, so that the top's own drivers are not counted twice.
-The model writer leaves out the exceptions that name ``-through`` or ``-to`` points, such as the bounded delays of the register-port crossing, so the models time those paths as single-cycle paths, which is pessimistic.
-Without input drivers the inputs switch with no transition time, and in that session the hold check of the ingress input registers reads -6.9 ps (run flow-3). With the BUFx2 driver that the specification gives every port, the sign-off's hold check passes, so the top must drive the inputs no faster than that.
+At the top the models are timed under the hand-off constraints of their corner, which give every input the specification's BUFx2 driver and every output 5 fF.
+``make handoff-model`` times each model in a wrapper under those constraints, and compares each interface's worst setup and hold slack and latest output arrival with the netlist and parasitics under the same constraints.
+It fails on a difference over 5 ps, which keeps a model's error under the 8 ps hold uncertainty.
+
+Every data interface agrees with the netlist within 1 ps at both corners, but for the hold of the ingress inputs (run handoff-2).
+The models' setup and hold checks hold the block's 5% derates, but their clock-to-output arcs are nominal, so the top must derate the block's cell by the same 5%, as the hand-off constraints do.
+The table gives what the models leave out or time differently, and which way that errs at the top.
+
+.. list-table:: Timing models against the netlist, run handoff-2
+   :header-rows: 1
+
+   * - Paths
+     - In the models
+     - Model less netlist, SS and FF
+   * - Exceptions given with ``-through`` or ``-to``
+     - Left out by the model writer. In this block these are the bounds and hold exceptions of the register-port crossings, which name a clock with ``-to``. No port arc crosses between ``clk`` and ``reg_clk``, so no arc changes, and the crossings are timed only by the block's own sign-off. A port path left without its exception would be timed as a single-cycle path, which is pessimistic.
+     - none
+   * - ``rst_n``, ``reg_rst_n``
+     - The setup arc holds the clock insertion up to the synchronizer, which the bound's ``-ignore_clock_latency`` cannot take off at the top.
+     - 249.2 and 62.4 ps, 151.1 and 36.9 ps optimistic
+   * - Ingress inputs
+     - Hold from the model's tables at the driver's transition.
+     - 5.0 and 4.1 ps optimistic in hold
+   * - ``scan_en`` and the shift mode
+     - No arc, since the models are written in the functional mode with ``scan_en`` low.
+     - not timed
+   * - Paths between registers
+     - Not in a model, beyond the minimum period and pulse width at each clock pin.
+     - not timed
+
+The top must therefore time the two resets on the netlist and parasitics, with the hand-off constraints, rather than through the models, and must keep 5 ps of hold margin at the ingress inputs when it times them through a model.
+Without input drivers the inputs switch with no transition time, and in that session the hold check of the ingress input registers reads -7.0 ps at SS and -5.9 ps at FF (run handoff-2).
+With the BUFx2 driver that the specification gives every port it reads 9.5 ps at FF on the netlist and 13.6 ps on the model (run handoff-2), so the top must drive the inputs no faster than that.
 
 Supplies
 --------
@@ -53,9 +146,31 @@ Keep-out
 A 40 x 30 um area centered on the south edge holds no cells and no routing on M1 to M3, for the chip's process and voltage monitor.
 The top may route over it on M4 and above.
 
+The LEF abstract leaves the keep-out open on every layer up to M3, and gives the block's footprint on the OVERLAP layer as the outline less the keep-out.
+The top can then place the monitor inside the macro's rectangle and reach it on M1 to M3 from the south edge.
+M4 to M9 stay blocked over the whole outline.
+The ASAP7 technology LEF defines OVERLAP only in a comment, so the top must read a copy of it with that layer restored as its first LEF.
+Otherwise the reader drops the footprint with a warning and the macro covers its whole rectangle.
+``make check-abstract`` holds the abstract to the keep-out and pins of the routed layout.
+
+Placement script
+----------------
+
+The placement script ``columns.tcl`` places the lane's residual, vector and accumulator registers in bit-ordered columns, as the block's flow does before global placement.
+It runs on its own in the layout tool or in OpenROAD, on ``iolite_svd_pdn.def``, which holds the netlist, the floorplan and the power grid, and it reads only the ASAP7 LEFs of the platform that ``PLATFORM_DIR`` names.
+With both files in the working folder::
+
+    PLATFORM_DIR=/path/to/asap7 openroad -exit -no_splash columns.tcl
+
+It writes the plan, ``iolite_svd_columns.tsv``, with the instance, lane, bus, bit, column, position and orientation of each register, and ``iolite_svd_columns.def``, in which the 2,399 column registers are fixed.
+The environment variables ``PDN_DEF``, ``COLUMN_PLAN`` and ``COLUMNS_DEF`` replace the three file names.
+The script is generated from the flow's column stage and its settings, and ``make check-columns-handoff`` runs it in an empty folder and compares its plan with the flow's (run handoff-2).
+
 Clocks and resets
 -----------------
 
 ``clk`` and ``reg_clk`` are asynchronous.
 Both reset inputs are asynchronous and are synchronized inside the block, so the top needs no reset synchronizer for them.
 In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1.
+The hand-off constraints count every port delay from the clock edge at the block's clock port, the block's own insertion included, so the top measures each port path against the edge at that port.
+The models give the insertion of each tree as the clock tree paths of its clock pin.
