@@ -81,13 +81,13 @@ define prove
 @grep -ho "Verdict: [A-Z]*.*exit [0-9]*)" $(1)/eqcheck.log
 endef
 
-# a copy of a layout's netlist without the scan_out port and its assigns
+# a copy of a layout's netlist without the scan_out port
+# The port's bits stay as a wire, since port buffers and assigns drive them.
 define without_scan_out
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r",\s*scan_out\s*\)", ")", text, count=1)
-text, declarations = re.subn(r"^\s*output\s+\[15:0\]\s+scan_out;\n", "", text, flags=re.M)
-text = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=\s*[^;]+;\n", "", text, flags=re.M)
+text, declarations = re.subn(r"^(\s*)output(\s+\[15:0\]\s+scan_out;)$$", r"\1wire\2", text, count=1, flags=re.M)
 if ports != 1 or declarations != 1:
     sys.exit(f"{sys.argv[1]}: scan_out is not the last port of the top, declared once")
 open(sys.argv[2], "w").write(text)
