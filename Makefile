@@ -382,6 +382,45 @@ handoff-model: $(foreach corner,$(HANDOFF_CORNERS),handoff-read-func-$(corner) h
 	done; \
 	exit $$status
 
+# slack by path group, for each mode and corner in a session of its own
+# The sessions run in the open OpenROAD, whose timer is the sign-off's. The
+# layout tool times an output port whose budget counts from a reference pin
+# against that pin's early clock arrival, and reads every egress output
+# about 30 ps worse than sign-off at SS.
+# The layout, parasitics and figures are those of the last whole sign-off
+# run, which the next such run replaces. The layout is the DEF that the run
+# extracted, since the build folder may hold a newer layout by then.
+SLACK_DIR ?= $(BUILD)/slack
+SLACK_SIGNOFF ?= $(BUILD)/signoff
+SLACK_LAYOUT ?= $(SLACK_SIGNOFF)/layout/final.def
+SLACK_SPEF_DIR ?= $(SLACK_SIGNOFF)/parasitics
+SLACK_REPORT ?= $(SLACK_SIGNOFF)/report.json
+SLACK_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+SLACK_CORNERS ?= SS TT FF
+
+.PHONY: slack
+slack:
+	@mkdir -p $(SLACK_DIR)
+	@for sdc in $(SLACK_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  for corner in $(SLACK_CORNERS); do \
+	    log=$(SLACK_DIR)/$${mode}_$$corner.log; \
+	    echo "slack by path group: mode $$mode, corner $$corner"; \
+	    SDC_FILE=$$sdc SLACK_CORNER=$$corner SLACK_DEF=$(SLACK_LAYOUT) SLACK_SPEF_DIR=$(SLACK_SPEF_DIR) \
+	    SLACK_REPORT=$(SLACK_REPORT) SLACK_OUT=$(SLACK_DIR) \
+	    openroad -exit -no_splash -threads $(THREADS) flow/slack_groups.tcl > $$log 2>&1 \
+	      || { grep -E '^(Error|\[ERROR)' $$log || tail -5 $$log; exit 1; }; \
+	    test -s $(SLACK_DIR)/$${mode}_$$corner.tsv || { echo "$$log: no table written"; exit 1; }; \
+	    grep ' apart$$' $$log || true; \
+	  done; \
+	done
+	@{ echo "# gathered by make slack from the tables of each mode and corner in $(SLACK_DIR)"; \
+	  for sdc in $(SLACK_SDCS); do for corner in $(SLACK_CORNERS); do \
+	    grep -v '^#' $(SLACK_DIR)/$$(basename $$sdc .sdc)_$$corner.tsv; \
+	  done; done | awk 'NR == 1 || $$1 != "mode"'; \
+	} > $(SLACK_DIR)/slack.tsv
+	@grep -v '^#' $(SLACK_DIR)/slack.tsv | cut -f 1-9 | column -t
+
 # checks on the placed design
 .PHONY: check-floorplan early
 check-floorplan: $(PLACE_DEF)
