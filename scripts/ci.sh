@@ -14,10 +14,14 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 start_time=$SECONDS
 
-# cores of each lane, 15 in all at the busiest point
+# cores of each lane
+# The sign-off's layout checks end with a single-threaded audit of the
+# constraints in each mode, which starts once every timing session is done,
+# so they get enough cores to start all six sessions at once. The early run
+# and the source checks are over by the time they start.
 sources_jobs=4
 early_jobs=3
-layout_jobs=9
+layout_jobs=12
 
 run_step() {
     local name=$1
@@ -61,7 +65,6 @@ flow_lane() {
     run_step equiv -o $build/1_synth.v equiv &
 
     run_step eco eco
-    wait
 
     run_step layout-checks -o $build/eco.def layout-checks SIGNOFF_JOBS=$layout_jobs &
     run_step check-routed -o $build/eco.def check-routed &
