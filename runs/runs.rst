@@ -99,6 +99,56 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 30,557 (63%)
      - :doc:`signoff-4`
+   * - handoff-1
+     - 4b26aff, layout of flow-3
+     - hand-off views: plain constraints, abstract, placement script, models against the netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-1`
+   * - flow-4
+     - ae9ad1e
+     - ECO and GDS, every output on a buffer of its own
+     - +7.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 30,771 (64%)
+     - :doc:`handoff-2`
+   * - handoff-2
+     - 4b26aff, layout of flow-4
+     - hand-off views and their checks, release views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-2`
+   * - signoff-5
+     - 4b26aff, layout of flow-4
+     - ``make signoff``: whole sign-off with the outline goal, rebuilt views and record
+     - +10.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 30,573 (63%)
+     - :doc:`signoff-5`
+   * - drc-1
+     - layouts of flow-3 and flow-4
+     - the kit's DRC deck on two more draws of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-1`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4, against the aim of 30.
 Its layout and timing checks of the routed block are the longest step.
