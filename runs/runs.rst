@@ -149,6 +149,26 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`drc-1`
+   * - slack-1
+     - bafe248, layout of flow-3
+     - slack by path group, both modes at SS, TT and FF, parasitics of signoff-4
+     - +12.9
+     - 0
+     - +8.5
+     - 
+     - 
+     - 
+     - :doc:`slack-1`
+   * - slack-2
+     - bafe248, layout of flow-4
+     - slack by path group of the release candidate, parasitics of signoff-5
+     - +10.2
+     - 0
+     - +7.7
+     - 
+     - 
+     - 
+     - :doc:`slack-2`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4, against the aim of 30.
 Its layout and timing checks of the routed block are the longest step.
