@@ -16,12 +16,13 @@ start_time=$SECONDS
 
 # cores of each lane
 # The sign-off's layout checks end with a single-threaded audit of the
-# constraints in each mode, which starts once every timing session is done,
-# so they get enough cores to start all six sessions at once. The early run
-# and the source checks are over by the time they start.
+# constraints in each mode, which starts once the timing sessions are done.
+# Their checks and sessions run on one thread each, so they get a job slot
+# for every one of them, to start all six timing sessions at once. The
+# source checks are over by the time they start, and the early run soon after.
 sources_jobs=4
 early_jobs=3
-layout_jobs=12
+layout_jobs=15
 
 run_step() {
     local name=$1
