@@ -169,6 +169,17 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`slack-2`
+   * - ci-1
+     - 62cc733 to 337d7ce, clean clones
+     - ``.ci/run`` in lanes, with an empty HOME, four timed runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci-1`
 
-``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4, against the aim of 30.
-Its layout and timing checks of the routed block are the longest step.
+``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
+In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
+The sign-off's layout checks of the routed block limit it, at 27 minutes, through their timing sessions and single-threaded constraint audit.

@@ -16,13 +16,14 @@ start_time=$SECONDS
 
 # cores of each lane
 # The sign-off's layout checks end with a single-threaded audit of the
-# constraints in each mode, which starts once the timing sessions are done.
-# Their checks and sessions run on one thread each, so they get a job slot
-# for every one of them, to start all six timing sessions at once. The
-# source checks are over by the time they start, and the early run soon after.
+# constraints in each mode, which starts once the timing sessions of its
+# mode are done. The sign-off runs at most five timing sessions at a time,
+# and fifteen job slots were no faster than twelve (run ci-1). The source
+# checks are over by the time the layout checks start, and the early run
+# soon after.
 sources_jobs=4
 early_jobs=3
-layout_jobs=15
+layout_jobs=12
 
 run_step() {
     local name=$1
