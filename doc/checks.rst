@@ -2,6 +2,7 @@ Project checks
 ==============
 
 Five targets of ``iolite_svd`` are outside what the sign-off command measures, or are needed before it can run: the share of SLVT cells, the static drop on the floorplan's power grid before the outline is frozen, a defined state of the control outputs after reset from an unknown start, the shift of every scan chain, and the skew and insertion delay over all registers of each clock.
+The hand-off views are checked as the top will use them, and :doc:`integration` describes those checks.
 Each is covered by a short check of the project's own.
 A check prints one line that starts with ``PASS`` or ``FAIL`` and gives its figure, and it exits non-zero on a failure.
 A check that cannot run (a missing or unreadable file, a line it cannot parse, a crash of a tool or a run without its closing line) fails in the same way.
@@ -34,6 +35,26 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
      - ``make clock-report``
      - the ECO database and its parasitics
      - skew at most 40 ps and the latest register at most half the period, for each clock at each corner
+   * - hand-off constraints
+     - ``make handoff-check``
+     - the hand-off netlist, parasitics and constraints, in a folder outside the repository
+     - plain SDC, and every port's slack as the flow's (within 0.01 ps without reconvergence credit)
+   * - timing models
+     - ``make handoff-model``
+     - the SS and FF models and the hand-off netlist
+     - each interface within 5 ps of the netlist, the resets within their clock insertion
+   * - LEF abstract
+     - ``make check-abstract``
+     - the abstract and the routed DEF
+     - keep-out open up to M3, OVERLAP footprint of the outline less the keep-out, pins on their edges and layers, supplies on M9
+   * - placement script
+     - ``make check-columns-handoff``
+     - the generated script and the DEF of the power grid stage, in an empty folder
+     - the flow's column plan, register for register
+   * - output nets
+     - ``python3 flow/check_floorplan.py --def FILE``
+     - a routed DEF
+     - every output port alone on its net with one driver
 
 SLVT share
 ----------
@@ -184,3 +205,21 @@ Seen to fail
    * - scan shift
      - a placed netlist with one flip-flop bypassed in its chain
      - FAIL, the chains hold 29,250 of 29,251 flip-flops
+   * - hand-off constraints
+     - the flow's ``func.sdc``, which sources a file of the sign-off installation
+     - FAIL, 32 faults (run handoff-1)
+   * - hand-off constraints
+     - port delays written as the mean clock arrival alone
+     - FAIL on 2,338 values, inputs 20.45 ps above the flow (run handoff-1)
+   * - timing models
+     - the models of the layout of flow-3
+     - FAIL, ``out_sigma[6]`` and ``out_u[10]`` 273.6 and 223.5 ps late at SS (run handoff-1)
+   * - LEF abstract
+     - the bloated abstract of flow-3
+     - FAIL, M1, M2 and M3 each cover 1,200 um2 of the keep-out, and no OVERLAP (run handoff-2)
+   * - placement script
+     - the flow's plan with one register moved by one site
+     - FAIL, 1 of 2,399 registers differs (run handoff-1)
+   * - output nets
+     - the routed DEF of flow-3
+     - FAIL, 214 output ports share their net (run handoff-2)
