@@ -141,7 +141,7 @@ Area is the design area of cells and SRAMs with its share of the core.
      - :doc:`signoff-5`
    * - drc-1
      - layouts of flow-3 and flow-4
-     - the kit's DRC deck on two more draws of windows
+     - the kit's DRC deck on four more draws of windows
      - 
      - 
      - 

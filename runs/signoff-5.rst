@@ -64,5 +64,5 @@ The project's own checks passed:
 
 The 208 new cells are mostly the port buffers that now drive each output alone (217 ports buffered at global routing, against 9).
 They cost the worst setup path 2.7 ps and the worst hold path 0.8 ps, both still met.
-Run slack-2 breaks the slack of this run down by path group, mode and corner, and run drc-1 adds two more draws of DRC windows on this layout.
+Run slack-2 breaks the slack of this run down by path group, mode and corner, and run drc-1 adds four more draws of DRC windows on this layout.
 Timing at the SRAM pins rests on their typical-only views and is an estimate, the DRC deck ran on a sample of windows, and the kit has no antenna rules.
