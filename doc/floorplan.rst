@@ -21,7 +21,7 @@ Until RTL freeze the outline follows the synthesized netlist.
 Its cell area is raised by 12% for repair buffers and the clock tree, the growth of every flip-flop into its scan twin is added exactly, and the macros are added.
 At RTL freeze the core width and height are written into the settings, and the outline no longer moves.
 The die is the core with a margin of 1.08 um (four rows) on every side.
-The settings hold no frozen size yet, so the outline below is derived from the netlist of run flow-2, whose synthesis gave 72,033 cells with the thirteen SRAMs.
+The outline below was derived from the netlist of run flow-2, whose synthesis gave 72,033 cells with the thirteen SRAMs, and was frozen with the RTL: its core of 294.948 x 163.890 um stands in ``flow/settings.tcl``, and later netlists no longer move it.
 
 .. list-table:: Outline of run flow-2
    :header-rows: 1

@@ -16,7 +16,7 @@ The flow took 11 minutes from the start of synthesis to the GDS, and the sign-of
   PASS  mutants      2 of 2 items passed, 2629 s
   PASS  drc          3 of 3 items passed, 2896 s
           note: the deck ran on 102 of the die's 510 windows; --seed draws others
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (the line named a folder outside the clone: no locked copy of the limits was found there, so nothing was compared)
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   figures: bench_symbol_cycles=17649 bench_update_cycles=16456 synth_cells=72020 die_area_um2=49335 core_area_um2=48339 cell_area_um2=13001 wire_length_um=8.0517e+05 power_mw=147.57 period_ns=0.714 setup_slack_ns=0.012925 hold_slack_ns=0.008509 ...
   SIGNOFF PASS iolite_svd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
