@@ -531,8 +531,12 @@ signoff: gds handoff
 
 # routed-layout checks of CI
 # Sign-off's own checks judge the last layout of the flow, less the slow
-# decks, power and the function on netlists, which make signoff runs.
-LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,corners,parasitics,slack
+# decks, power and the function on netlists, which make signoff runs. The
+# constraint audits (sdc, constrained, exceptions) are left to the early run
+# on the placed design, which holds the same constraints in every mode and
+# corner. Reference pins and what a port delay counts from are judged only
+# by a whole run.
+LAYOUT_CHECKS := placement,macros,grid,routing,corners,parasitics,slack
 
 .PHONY: layout-checks
 layout-checks: $(ECO_DEF)

@@ -166,6 +166,36 @@ The skew limit of 40 ps is the tree's target of 30 ps with room for the repair b
 The latest register may see at most half its clock's period, because the top must match that latency at the block's clock port.
 ``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` name another database and its parasitics, and without parasitics the wires are estimated from the placement.
 
+Continuous integration
+----------------------
+
+``make ci`` runs ``scripts/ci.sh``, which builds the block from its sources to the ECO database and checks each database as soon as it is written.
+The table gives the sign-off's checks in each step and what they judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Database
+     - Sign-off checks
+     - Judges
+   * - ``sources``
+     - the RTL and the testbench
+     - lock, design, bench, coverage, mutants
+     - the locked files, the testbench and its figures on the RTL, coverage and mutants
+   * - ``early``
+     - the placed DEF, with the scan chains stitched
+     - sdc, constrained, exceptions, taps (``--early``)
+     - constraints that match nothing, unconstrained endpoints, exceptions that match no path, in every mode and corner with ideal clocks
+   * - ``layout-checks``
+     - the routed DEF of the ECO stage
+     - placement, macros, grid, routing, corners, parasitics, slack
+     - legal placement, macros, the supply connections, unrouted nets and router violations, and setup and hold in every mode and corner with extracted parasitics
+
+Later stages add buffers and inverters but no register or port, so the constraint audits of the placed design hold for the routed one, and the routed step leaves them out.
+Three items of those audits are judged only by a whole run: the reference pins of the port budgets, what each port delay counts from, and the clock latencies.
+``make signoff`` runs every check on the routed layout, and so judges them at every release.
+
 Seen to fail
 ------------
 

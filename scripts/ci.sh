@@ -15,12 +15,9 @@ mkdir -p "$log_dir"
 start_time=$SECONDS
 
 # cores of each lane
-# The sign-off's layout checks end with a single-threaded audit of the
-# constraints in each mode, which starts once the timing sessions of its
-# mode are done. The sign-off runs at most five timing sessions at a time,
-# and fifteen job slots were no faster than twelve (run ci-1). The source
-# checks are over by the time the layout checks start, and the early run
-# soon after.
+# The sign-off runs at most five timing sessions at a time, and fifteen job
+# slots were no faster than twelve (run ci-1). The source checks are over by
+# the time the layout checks start, and the early run soon after.
 sources_jobs=4
 early_jobs=3
 layout_jobs=12
