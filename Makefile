@@ -194,21 +194,54 @@ final: $(FINAL_DB) $(FINAL_DEF)
 eco: $(ECO_DB) $(ECO_DEF)
 gds: $(ECO_GDS)
 
-# reports and pictures of the last layout
-.PHONY: clock-report picture
+# clock report of the last layout
+.PHONY: clock-report
 clock-report: export CLOCK_REPORT_DB := $(ECO_DB)
 clock-report: export CLOCK_REPORT_SPEF := $(BUILD)/eco.spef
 clock-report: $(ECO_DB)
 	$(call layout,flow/clock_report.tcl,$(BUILD)/clock_report.log)
 	@cat $(REPORTS_DIR)/clock_report.rpt
 
-picture: export PICTURE_DEF := $(ECO_DEF)
-picture: export PICTURE_PNG := $(BUILD)/layout.png
+# pictures of the last layout
+# The open OpenROAD draws the routed wires, since the layout tool draws
+# none. The floorplan is drawn from the DEF, and the congestion map from
+# the gcell figures that the layout tool reads out of the global route.
+PICTURES_DIR ?= $(BUILD)/pictures
+PICTURES_LAYOUT ?= release 1.0
+PICTURES_DEF ?= $(ECO_DEF)
+PICTURES_PLAN ?= $(BUILD)/3_1_columns.tsv
+PICTURES_ROUTE_DB ?= $(GLOBAL_ROUTE_DB)
+
+.PHONY: picture picture-floorplan picture-congestion pictures
+picture: export PICTURE_DEF := $(PICTURES_DEF)
+picture: export PICTURE_PNG := $(PICTURES_DIR)/layout.png
 picture: export QT_QPA_PLATFORM := offscreen
-# The picture is drawn by the open OpenROAD, since the layout tool draws none.
-picture: $(ECO_DEF)
-	openroad -exit -no_splash -log $(BUILD)/picture.log flow/picture.tcl > /dev/null
-	@ls -l $(BUILD)/layout.png
+picture: $(PICTURES_DEF)
+	@mkdir -p $(PICTURES_DIR)
+	openroad -exit -no_splash -log $(PICTURES_DIR)/layout.log flow/picture.tcl > /dev/null
+	@ls -l $(PICTURES_DIR)/layout.png
+
+picture-floorplan: $(PICTURES_DEF) $(PICTURES_PLAN)
+	@mkdir -p $(PICTURES_DIR)
+	$(PYTHON) flow/picture_floorplan.py --def $(PICTURES_DEF) --plan $(PICTURES_PLAN) \
+	  --layout "$(PICTURES_LAYOUT)" --out $(PICTURES_DIR)/floorplan.png
+
+picture-congestion: export CONGESTION_DB := $(PICTURES_ROUTE_DB)
+picture-congestion: export CONGESTION_TABLE := $(PICTURES_DIR)/congestion.tsv
+picture-congestion: $(PICTURES_ROUTE_DB)
+	@mkdir -p $(PICTURES_DIR)
+	$(call layout,flow/congestion_map.tcl,$(PICTURES_DIR)/congestion_map.log)
+	$(PYTHON) flow/picture_congestion.py --table $(PICTURES_DIR)/congestion.tsv \
+	  --layout "$(PICTURES_LAYOUT)" --out $(PICTURES_DIR)/congestion.png
+
+pictures: picture picture-floorplan picture-congestion
+
+# pins of the LEF abstract by interface, edge and layer
+PIN_LEF ?= release/iolite_svd.lef
+
+.PHONY: pin-table
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(PIN_LEF)
 
 # hand-off views, each timing model in a session of its own
 export HANDOFF_DIR := $(BUILD)/handoff
