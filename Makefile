@@ -236,6 +236,15 @@ picture-congestion: $(PICTURES_ROUTE_DB)
 
 pictures: picture picture-floorplan picture-congestion
 
+# power by component and unit of a whole sign-off run, with the enable duty of
+# each SRAM and clock gate from the run's activity
+POWER_RUN ?= $(BUILD)/signoff
+
+.PHONY: power-report
+power-report:
+	$(PYTHON) scripts/power_report.py $(POWER_RUN) --tsv $(POWER_RUN)/power_units.tsv > $(POWER_RUN)/power_report.txt
+	@cat $(POWER_RUN)/power_report.txt
+
 # pins of the LEF abstract by interface, edge and layer
 PIN_LEF ?= release/iolite_svd.lef
 
