@@ -42,6 +42,63 @@ Every output port is driven by a buffer or an inverter that drives nothing else.
 The top's load on an output therefore changes no path inside the block, and the timing models need no assumption about other sinks of a port's net.
 The floorplan check holds this on the routed layout.
 
+Pins
+----
+
+Every signal pin is a 0.024 um wide rectangle on the edge of the die, on M4 along the west and east edges and on M5 along the north and south edges.
+Positions along an edge are measured from the die's south-west corner, and the pitch is the spacing between neighbouring pins of one interface.
+``make pin-table`` prints the table from the LEF abstract, and ``make check-abstract`` holds the abstract to the routed layout.
+
+.. list-table:: Pins of the abstract by interface, run release-1.0
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Pitch (um)
+     - Pins
+   * - ingress
+     - west
+     - M4
+     - 59.436 to 78.828
+     - 0.096
+     - 203
+   * - egress
+     - east
+     - M4
+     - 24.876 to 119.244
+     - 0.096 (237 of 283 gaps), 0.096 to 44.256
+     - 284
+   * - register port
+     - north
+     - M5
+     - 160.524 to 172.044
+     - 0.096 (65 of 82 gaps), 0.096 to 0.672
+     - 83
+   * - clocks and resets
+     - north
+     - M5
+     - 166.476 to 169.356
+     - 2.880
+     - 2
+   * - clocks and resets
+     - south
+     - M5
+     - 125.532 to 172.572
+     - 47.040
+     - 2
+   * - scan
+     - south
+     - M5
+     - 10.428 to 290.508
+     - 1.008 (11 of 32 gaps), 0.048 to 47.520
+     - 33
+
+The scan pins are spread along the south edge beside the chains that they serve, so their spacing varies.
+``scan_in[7]`` and ``scan_in[8]`` stand on neighbouring M5 tracks, 0.048 um apart, and so do ``scan_out[7]`` and ``scan_out[8]``, just east of the keep-out.
+The top must reach these four pins straight from the south, on their own tracks.
+
 Constraints
 -----------
 
@@ -140,6 +197,26 @@ Signals use M1 to M7, and M8 and M9 carry only power.
 The static drop was analysed with each rail fed over the footprint of 16 um bump pads on a 50 um pitch placed on the M9 straps.
 The top must feed the macro at least that densely, and its own drop adds to the block's, so the 3% limit is shared between the levels.
 
+.. list-table:: Static drop of each rail, run release-1.0
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off, TT, workload power
+     - Project check, SS at 0.63 V
+     - Left to the top
+   * - VDD
+     - 0.99% (6.96 mV)
+     - 1.71% (10.8 mV)
+     - 1.29%
+   * - VSS
+     - 0.98% (6.86 mV)
+     - 2.02% (12.7 mV)
+     - 0.98%
+
+The sign-off reads the drop at the typical corner with the power of the workload.
+The project's check (``make ir-drop``, see :doc:`checks`) spreads the vectorless power of the cells at 1.4 GHz and the SRAM budgets over the slow corner's supply, and reads more.
+The share left to the top is the 3% less the larger of the two.
+
 Keep-out
 --------
 
@@ -174,3 +251,164 @@ Both reset inputs are asynchronous and are synchronized inside the block, so the
 In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1.
 The hand-off constraints count every port delay from the clock edge at the block's clock port, the block's own insertion included, so the top measures each port path against the edge at that port.
 The models give the insertion of each tree as the clock tree paths of its clock pin.
+
+.. list-table:: Clock insertion from the clock port to the registers (ps), run release-1.0
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Least
+     - Greatest
+     - Skew
+   * - ``clk``
+     - SS
+     - 13,468
+     - 275.0
+     - 260.4
+     - 295.1
+     - 34.7
+   * - ``clk``
+     - FF
+     - 13,468
+     - 168.5
+     - 155.9
+     - 186.1
+     - 30.3
+   * - ``reg_clk``
+     - SS
+     - 138
+     - 83.1
+     - 82.4
+     - 83.6
+     - 1.2
+   * - ``reg_clk``
+     - FF
+     - 138
+     - 47.1
+     - 46.4
+     - 47.6
+     - 1.2
+
+Each register's latency is taken midway between its early and late arrival, as ``make clock-report`` gives it.
+The thirteen SRAM clock pins lie from 12.1 ps before to 5.2 ps after the register mean at SS, and from 8.6 ps before to 3.3 ps after it at FF.
+The top must balance its own clock at the block's ``clk`` port against these insertions.
+
+Scan
+----
+
+All 13,606 flip-flops are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+In shift mode ``scan_en`` is 1 and both ``clk`` and ``reg_clk`` carry the 100 MHz shift clock, and every clock gate is open.
+Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk`` registers.
+The scan flip-flops of the kit have an inverting output, so a chain with an odd number of inversions delivers its data inverted.
+
+.. list-table:: Scan chains, run release-1.0
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Output
+   * - 0 and 7
+     - ``clk``
+     - 897
+     - inverted
+   * - 1 to 6, 8 to 14
+     - ``clk``
+     - 898
+     - as shifted in
+   * - 15
+     - ``reg_clk``
+     - 138
+     - as shifted in
+
+A full load takes 898 shift cycles.
+The project's scan check (``make scan``) shifts 3,884 cycles through every chain of the final netlist and finds each length from the delay between ``scan_in`` and ``scan_out``.
+The chains are not checked for capture or fault coverage.
+
+Power
+-----
+
+The sign-off computes power at the typical corner from the activity of the testbench's sustained workload (94,405 ``clk`` cycles, 67.4 us, mode ``func``) on the final netlist with its parasitics.
+
+.. list-table:: Power by component, run release-1.0
+   :header-rows: 1
+
+   * - Component
+     - mW
+   * - internal
+     - 77.30
+   * - switching
+     - 18.22
+   * - leakage
+     - 2.04
+   * - SRAM budget of the specification, added by the limits
+     - 50.00
+   * - total
+     - 147.56
+   * - clock tree
+     - 7.16
+   * - registers
+     - 20.18
+   * - combinational logic
+     - 19.43
+   * - SRAMs
+     - 100.79
+
+The SRAM figure holds each SRAM's Liberty power, about 3.90 mW for each of the thirteen (50.79 mW), and the specification's IR budget of 4 mW for each 256x128 and 2 mW for the 256x64, which the limits add on top (50.0 mW).
+Of each SRAM's 3.90 mW, 3.77 mW is the energy of its clock pin, which toggles every cycle whether or not the SRAM is enabled.
+The SRAM views are typical only, so the SRAM figures are estimates.
+``make power-report`` splits a whole run's power by unit and gives each SRAM's and clock gate's enable duty.
+
+What the sign-off leaves out
+----------------------------
+
+The sign-off prints a note wherever a check left something out or estimated it.
+The table gives each note of the release run and what the project runs in its place, if anything.
+
+.. list-table:: Notes of the sign-off, run release-1.0
+   :header-rows: 1
+
+   * - Check
+     - Left out or estimated
+     - In its place
+   * - slack, power, ir
+     - SRAM timing rests on typical-only views, and SRAM power on their Liberty power and the specification's budget, so these figures are estimates
+     - none. The SRAM paths keep their slack from the typical view (run slack-2)
+   * - drc
+     - the deck runs on a draw of 102 of the die's 510 windows, the SRAMs are black boxes, and 15 rules that stock blocks break too are not judged
+     - the sign-off's own draw and four more (seeds 2 to 5) covered 241 of the 510 windows with no violation (run drc-1). 269 windows were never checked
+   * - antenna
+     - the kit has no antenna rules
+     - none
+   * - corners
+     - one set of RC rules serves the slow and the fast corner
+     - none
+   * - lvs
+     - ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted, and the SRAMs are black boxes
+     - none
+   * - equiv, rtl
+     - equivalence with ``scan_en`` at 0 only, and the ``scan_out`` outputs not compared
+     - the scan check shifts every chain of the final netlist (``make scan``)
+   * - rtl
+     - not a full proof: 971 of 42,878 compare points (``u_update.gen_lane[0].u_lane.u_array.dot_im_3`` and others) rest on 20,000 random cycles
+     - ``make equiv-last`` proves the final netlist equal to the RTL with ``scan_en`` at 0, EQUIVALENT in run release-1.0, a complete proof
+   * - power
+     - the activity comes from a run without cell delays, so glitch power is left out
+     - none
+   * - ir
+     - static drop with ideal supplies at the feed points
+     - the project's drop check at SS (see Supplies)
+   * - crossings
+     - structure only, and mode ``shift`` was not searched
+     - the testbench's crossing run checks the data across the register-port crossing
+   * - routing
+     - nets with a non-default rule are held to the LEF's spacing, not to that rule's
+     - none
+   * - constrained
+     - ``rst_n`` and ``reg_rst_n`` are timed by a ``set_max_delay`` alone, with no port budget
+     - the resets' bounds are given in the hand-off constraints, and the top must time them on the netlist (see Timing models)
+   * - mutants
+     - 4 survivors of 50 drawn mutants
+     - listed in :doc:`verification`
