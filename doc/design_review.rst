@@ -187,3 +187,13 @@ Run names refer to the table of runs.
      - moderate
      - None in the block. The integration notes ask the top to read a copy of the technology LEF with the layer restored.
      - read-back of the abstract with either technology LEF, runs handoff-1 and handoff-2
+   * - H7
+     - The pin table of the abstract shows ``scan_in[7]`` and ``scan_in[8]``, and ``scan_out[7]`` and ``scan_out[8]``, on neighbouring M5 tracks 0.048 um apart just east of the keep-out. A top that enters either pin with a jog along the edge shorts it to its neighbour.
+     - minor
+     - None in release 1.0, whose pins stay where they are. The integration notes ask the top to reach these four pins straight from the south.
+     - ``make pin-table`` on the release abstract, run release-1.0
+   * - H8
+     - The sign-off refuses ``--release`` together with ``--record``, since a release compares its figures with the record. A release run asked to record would stop with SIGNOFF ERROR and sign nothing off.
+     - minor
+     - The release run compares with ``runs/signoff.csv``, which run signoff-5 wrote, and a change that moves the figures records them first in a run of its own.
+     - run release-1.0, whose record check passed 17 of 17 items
