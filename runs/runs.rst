@@ -179,6 +179,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`ci-1`
+   * - release-1.0
+     - e1fed22 (tag v1.0), clean clone, layout of flow-4
+     - ``make signoff`` with the release bars, then ``make handoff``
+     - +10.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 30,573 (63%)
+     - :doc:`release-1.0`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
