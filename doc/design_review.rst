@@ -197,3 +197,34 @@ Run names refer to the table of runs.
      - minor
      - The release run compares with ``runs/signoff.csv``, which run signoff-5 wrote, and a change that moves the figures records them first in a run of its own.
      - run release-1.0, whose record check passed 17 of 17 items
+
+Clock gating of release 1.1
+---------------------------
+
+The gates that release 1.1 adds (Clock gating in :doc:`specification`) change the clock structure, so the plan of the change was reviewed like the plan, against the requirements and the specification.
+Timing figures of the review come from the release 1.0 layout and from trials that added the planned gates to its placed database and built the tree, before any repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM inputs need 50 ps of hold, and the worst of them held +11.1 ps at FF in release 1.0, with 7,992 of the block's 11,575 hold buffers on the chains into them. With the pin registers and the macro each behind a gate of its own, each clock path has its own derated branch, and the total negative hold slack at the SRAM inputs before repair fell from -29.6 ns to -45.9 ns with all the planned gates, and to -36.8 ns with the pin registers left ungated. That costs about 1,500 to 2,000 more hold buffers in the SRAM channels.
+     - moderate
+     - The pin registers (``pin_we``, ``pin_addr``, ``pin_wdata``) stay on the free clock. They have no hold multiplexer, so their gate would have saved only their clock pins.
+     - run power-1 (planned gates, pin registers gated) against run power-2
+   * - G2
+     - Only the gates of the ingress written bits take the reset, so 59 of the 61 planned gates stay closed through a core reset while the block is idle, against the rule of :doc:`interface` that every gate is enabled in reset. The registers behind them keep their old or unknown values. No port shows it, because every reader is qualified by a register that does reset.
+     - minor
+     - Every gate's enable is ORed with its domain's synchronized reset, so the rule of :doc:`interface` holds for every gate. The SRAMs see edges during reset with ``ce_in`` at 0.
+     - reset-from-X runs on the RTL and the synthesized netlist
+   * - G3
+     - Today the SRAM model drives X after an edge without an access, so a fault that takes ``rdata`` a cycle late loads X and fails the testbench. Once the macro sees no idle edges its output holds, and the same fault passes every run. A mutant of this kind would survive.
+     - minor
+     - None in the design. The held word is taken only from ``rdata``, and the weakness is listed in :doc:`verification`.
+     - listed weakness

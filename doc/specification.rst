@@ -456,9 +456,53 @@ At k = 6 the formats add to it, with σ_2 about 1.5% lower and σ_3 about 3.5% h
 At k = 7 the model settles only after 2,500 to 3,000 symbols, and at k = 8 not within 6,000 (three channels each).
 With the factor s_i removed from the v step, the test at k = 6 fails, because the weakest mode's v then reaches an alignment of only 0.67.
 
+Clock gating
+------------
+
+Every clock gate is an ICG cell behind the wrapper ``svd_clock_gate``, whose test enable is ``scan_en``, so in scan shift every gate is open.
+The gate latches its enable while the clock is low, so an enable must be valid before the rising edge at the gate's own clock pin, which lies ahead of the registers that it clocks by the gate's delay and its branch of the tree.
+Every enable comes from registers, and each has its domain's synchronized reset ORed in, so every gate is open during reset.
+
+Release 1.0 gated the lane, egress and the register file.
+Release 1.1 adds the gates below, because in the power report of release 1.0 each SRAM's clock pin took 3.77 mW while the SRAMs were enabled in 1.1% to 6.8% of the cycles, and most other registers that hold their value did so through a multiplexer in front of each flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers or pin
+     - Enable
+   * - SRAM clock, one for each SRAM wrapper
+     - the macro's clock pin
+     - ``pin_ce``, the registered chip enable, so the macro sees an edge only in a cycle that accesses it
+   * - SRAM read registers, one for each wrapper
+     - ``rdata``
+     - ``read_return``
+   * - ingress write data
+     - ``mem_rx_wdata``, ``mem_tr_wdata``, ``mem_addr``, ``mem_buffer``, ``closing_buffer``
+     - ``beat_valid``
+   * - ingress written bits, one for each buffer
+     - ``written[b]``
+     - reset, ``release_q[b]``, or a write of buffer b
+   * - write rotation, one for each word and beat
+     - ``pair_word[i]`` and ``sigma_word``, 32 bits a gate
+     - the beat's take
+   * - symbol control
+     - ``upd_written``, ``upd_step_k``
+     - ``state`` is ``IDLE``
+
+The SRAM clock gates stand in the wrappers, so the tree builder sees each one beside its macro and balances the gated clock pin with the registers.
+An SRAM's pin registers stay on the free clock, because the SRAM inputs need 50 ps of hold, and a gate of their own would put a second derated branch between them and the macro (G1 in :doc:`design_review`).
+In a cycle in which ``pin_ce`` is 0 the macro's inputs may change freely, because it sees no edge.
+The macro's read data is taken into ``rdata`` only in the cycle after a read, as before, and nothing else reads it.
+
 RTL freeze
 ----------
 
 The RTL is frozen as it stands in ``rtl/`` since commit bcb5ba7, with ``LANES`` = 1, and the outline with it (:doc:`floorplan`).
 Runs flow-3 and signoff-2 were made on this RTL, and in signoff-2 the testbench covered 99.9% of its lines and 99.5% of its branches.
 A change to the RTL from here on needs a reason from a report, the design review or a failing test, and the reason is given in its commit.
+
+The RTL changed once after the freeze, for release 1.1.
+The power report of release 1.0 (run release-1.0) put 49 mW into the SRAMs' clock pins, which toggled every cycle while the SRAMs were enabled in 1.1% to 6.8% of them, and showed that below the lane the block gated almost none of its registers.
+The change adds the clock gates of the section above, and changes neither the function at the ports nor the outline.

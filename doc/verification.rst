@@ -202,3 +202,12 @@ They stand as weaknesses of the mutant check, each with the reason below.
    * - ``svd_update``, enable of the lane's clock gate stuck at 1
      - the lane runs slot 0 of window 0 in every cycle while no update runs
      - The write rotation and the bank requests ignore the lane while no update runs. An update clears the lane's written flags at its start and loads them in slot 24 of its second window, so no write launched before then is issued, and all of those carry modes of a frame that doesn't exist. Every operand of the first frame's own modes is loaded before use (Prologue in :doc:`schedule`). The state that the idle lane leaves therefore reaches no bank and no port, and the gate only saves power.
+
+Weaknesses of the testbench after clock gating
+----------------------------------------------
+
+With the SRAM clocks gated (release 1.1), an SRAM sees an edge only in a cycle that accesses it, so its model's output holds its last read word through the idle cycles.
+Before, the model drove X after an edge without an access, so a fault that took ``rdata`` a cycle late, or a ``read_return`` stuck at 1, loaded X and failed a run.
+Such a fault can now pass every run, and a mutant of this kind would survive (G3 in :doc:`design_review`).
+The read word is taken only into ``rdata``, in the cycle after the read, and nothing else reads the macro's output.
+The testbench is locked, so no run was added for it.

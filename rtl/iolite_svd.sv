@@ -129,6 +129,7 @@ module iolite_svd #(
   svd_ingress u_ingress (
     .clk(clk),
     .rst(rst[RESET_INGRESS]),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -154,6 +155,7 @@ module iolite_svd #(
   svd_symbol_control u_symbol_control (
     .clk(clk),
     .rst(rst[RESET_CONTROL]),
+    .scan_en(scan_en),
     .buffer_full(buffer_full),
     .written(written),
     .buffer_groups(buffer_groups),
@@ -210,6 +212,7 @@ module iolite_svd #(
   svd_banks u_banks (
     .clk(clk),
     .rst(rst[RESET_BANKS]),
+    .scan_en(scan_en),
     .ingress_ce(ingress_ce),
     .ingress_buffer(ingress_buffer),
     .ingress_addr(ingress_addr),

@@ -1,6 +1,7 @@
 module svd_banks (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // ingress writes into the open observation buffer
   input  logic               ingress_ce,
@@ -121,6 +122,7 @@ module svd_banks (
   ) u_rx0 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(rx_ce[0]),
     .we(rx_we[0]),
     .addr(rx_addr[0]),
@@ -133,6 +135,7 @@ module svd_banks (
   ) u_rx1 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(rx_ce[1]),
     .we(rx_we[1]),
     .addr(rx_addr[1]),
@@ -145,6 +148,7 @@ module svd_banks (
   ) u_tr0 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(tr_ce[0]),
     .we(tr_we[0]),
     .addr(tr_addr[0]),
@@ -157,6 +161,7 @@ module svd_banks (
   ) u_tr1 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(tr_ce[1]),
     .we(tr_we[1]),
     .addr(tr_addr[1]),
@@ -167,6 +172,7 @@ module svd_banks (
   svd_sram_256x128 u_u0 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(u_ce[0]),
     .we(u_we[0]),
     .addr(u_addr[0]),
@@ -177,6 +183,7 @@ module svd_banks (
   svd_sram_256x128 u_v0 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(v_ce[0]),
     .we(v_we[0]),
     .addr(v_addr[0]),
@@ -187,6 +194,7 @@ module svd_banks (
   svd_sram_256x128 u_u1 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(u_ce[1]),
     .we(u_we[1]),
     .addr(u_addr[1]),
@@ -197,6 +205,7 @@ module svd_banks (
   svd_sram_256x128 u_v1 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(v_ce[1]),
     .we(v_we[1]),
     .addr(v_addr[1]),
@@ -207,6 +216,7 @@ module svd_banks (
   svd_sram_256x128 u_u2 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(u_ce[2]),
     .we(u_we[2]),
     .addr(u_addr[2]),
@@ -217,6 +227,7 @@ module svd_banks (
   svd_sram_256x128 u_v2 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(v_ce[2]),
     .we(v_we[2]),
     .addr(v_addr[2]),
@@ -227,6 +238,7 @@ module svd_banks (
   svd_sram_256x128 u_u3 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(u_ce[3]),
     .we(u_we[3]),
     .addr(u_addr[3]),
@@ -237,6 +249,7 @@ module svd_banks (
   svd_sram_256x128 u_v3 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(v_ce[3]),
     .we(v_we[3]),
     .addr(v_addr[3]),
@@ -247,6 +260,7 @@ module svd_banks (
   svd_sram_256x64 u_s (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .ce(s_ce),
     .we(s_we),
     .addr(s_addr),

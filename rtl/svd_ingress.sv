@@ -1,6 +1,7 @@
 module svd_ingress (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 in_valid,
   output logic                 in_ready,
@@ -48,6 +49,9 @@ module svd_ingress (
   logic         closing_buffer;
   logic         closed;
   logic         closed_buffer;
+  logic         write_clk;
+  logic [1:0]   written_enable;
+  logic [1:0]   written_clk;
 
   // pin stage
   // in_ready must fall in the cycle after an end-of-symbol beat, so in_valid and
@@ -102,9 +106,16 @@ module svd_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid)
-      buffer_groups[beat_buffer] <= beat_groups;
+  // the write stage loads only with a beat
+  svd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(beat_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    buffer_groups[beat_buffer] <= beat_groups;
     mem_buffer <= beat_buffer;
     mem_addr <= beat_group;
     mem_rx_wdata <= beat_data[95:0];
@@ -112,10 +123,33 @@ module svd_ingress (
     closing_buffer <= beat_buffer;
   end
 
-  // written bitmaps and hand-off
+  // written bitmaps
+  // Each buffer's bitmap is clocked only by a reset, its release or a write.
+  for (genvar b = 0; b < 2; b++) begin : gen_written
+    assign written_enable[b] = rst | release_q[b] | (mem_ce & (mem_buffer == 1'(b)));
+
+    svd_clock_gate u_written_gate (
+      .clk(clk),
+      .enable(written_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk(written_clk[b])
+    );
+
+    always_ff @(posedge written_clk[b]) begin
+      if (rst) begin
+        written[b] <= '0;
+      end else begin
+        if (release_q[b])
+          written[b] <= '0;
+        if (mem_ce && mem_buffer == 1'(b))
+          written[b][mem_addr] <= 1'b1;
+      end
+    end
+  end
+
+  // hand-off
   always_ff @(posedge clk) begin
     if (rst) begin
-      written <= '0;
       full <= '0;
       closed <= 1'b0;
       in_update <= '0;
@@ -123,15 +157,12 @@ module svd_ingress (
       closed <= closing;
       for (int b = 0; b < 2; b++) begin
         if (release_q[b]) begin
-          written[b] <= '0;
           full[b] <= 1'b0;
           in_update[b] <= 1'b0;
         end
         if (upd_start && upd_buffer == 1'(b))
           in_update[b] <= 1'b1;
       end
-      if (mem_ce)
-        written[mem_buffer][mem_addr] <= 1'b1;
       if (closed)
         full[closed_buffer] <= 1'b1;
     end

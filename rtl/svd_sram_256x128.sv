@@ -3,6 +3,7 @@ module svd_sram_256x128 #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -15,6 +16,8 @@ module svd_sram_256x128 #(
   logic [7:0]   pin_addr;
   logic [WRITE_BITS-1:0] pin_wdata;
   logic         read_return;
+  logic         macro_clk;
+  logic         read_clk;
   logic [127:0] macro_rdata;
 
   // pin registers
@@ -28,6 +31,16 @@ module svd_sram_256x128 #(
     end
   end
 
+  // The macro sees an edge only in a cycle that accesses it, since its clock
+  // pin draws the most power of the block whether or not it is enabled. The
+  // pin registers stay on the free clock to keep hold at the macro inputs.
+  svd_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(pin_ce | rst),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
   always_ff @(posedge clk) begin
     pin_we <= we;
     pin_addr <= addr;
@@ -39,14 +52,20 @@ module svd_sram_256x128 #(
     .addr_in(pin_addr),
     .we_in(pin_we),
     .wd_in(128'(pin_wdata)),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(pin_ce)
   );
 
   // the macro output is valid only in the cycle after a read, so it is held here
-  always_ff @(posedge clk) begin
-    if (read_return)
-      rdata <= macro_rdata;
+  svd_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_return | rst),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module svd_symbol_control (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // buffers
   input  logic [1:0]        buffer_full,
@@ -49,6 +50,8 @@ module svd_symbol_control (
   logic   run_pending;
   logic   reinit_pending;
   logic   run_active;
+  logic   idle;
+  logic   idle_clk;
 
   assign start_update = state == IDLE && !run_pending && !reinit_pending
                       && run_active && buffer_full[upd_buffer];
@@ -122,11 +125,22 @@ module svd_symbol_control (
     end
   end
 
+  // the update's copy of the bitmap is taken only while idle
+  assign idle = state == IDLE;
+
+  svd_clock_gate u_idle_gate (
+    .clk(clk),
+    .enable(idle | rst),
+    .test_enable(scan_en),
+    .gated_clk(idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    upd_written <= written[upd_buffer];
+    upd_step_k <= step;
+  end
+
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      upd_written <= written[upd_buffer];
-      upd_step_k <= step;
-    end
     if (state == UPDATE)
       egress_groups <= buffer_groups[upd_buffer];
   end

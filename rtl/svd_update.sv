@@ -199,6 +199,7 @@ module svd_update
   ) u_write_rotation (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .active(running),
     .next_slot(next_slot),
     .next_window(next_window[1:0]),

@@ -3,6 +3,7 @@ module svd_write_rotation #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  active,
   input  logic [4:0]            next_slot,
   input  logic [1:0]            next_window,
@@ -78,13 +79,22 @@ module svd_write_rotation #(
       pair_take_beat[i] <= beat;
     end
 
-    always_ff @(posedge clk) begin
-      if (pair_take[i]) begin
-        for (int slice = 0; slice < 4; slice++) begin
-          if (pair_take_beat[i] == slice) begin
-            pair_word[i][32*slice +: 32] <= beats[pair_take_lane[i]];
-          end
-        end
+    // each beat of the word behind a gate of its own
+    for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+      logic slice_enable;
+      logic slice_clk;
+
+      assign slice_enable = rst | (pair_take[i] & (pair_take_beat[i] == 2'(slice)));
+
+      svd_clock_gate u_gate (
+        .clk(clk),
+        .enable(slice_enable),
+        .test_enable(scan_en),
+        .gated_clk(slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        pair_word[i][32*slice +: 32] <= beats[pair_take_lane[i]];
       end
     end
 
@@ -108,13 +118,21 @@ module svd_write_rotation #(
     sigma_take_beat <= next_slot[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (sigma_take) begin
-      for (int slice = 0; slice < 2; slice++) begin
-        if (sigma_take_beat == slice) begin
-          sigma_word[32*slice +: 32] <= beats[sigma_take_lane];
-        end
-      end
+  for (genvar slice = 0; slice < 2; slice++) begin : gen_sigma_slice
+    logic slice_enable;
+    logic slice_clk;
+
+    assign slice_enable = rst | (sigma_take & (sigma_take_beat == 1'(slice)));
+
+    svd_clock_gate u_gate (
+      .clk(clk),
+      .enable(slice_enable),
+      .test_enable(scan_en),
+      .gated_clk(slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      sigma_word[32*slice +: 32] <= beats[sigma_take_lane];
     end
   end
 
