@@ -104,7 +104,7 @@ PLACE_DEF := $(BUILD)/3_place.def
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC)
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(NETLIST))
+	$(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins_frozen.tcl $(NETLIST))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan.stamp
 	$(call layout,flow/floorplan.tcl,$(BUILD)/2_1_floorplan.log)

@@ -207,56 +207,63 @@ foreach {west east} $sram_row {
 puts "channel taps added: $channel_taps"
 
 # pins
-# A stretch of the west or east edge beside a macro takes no pins, because
-# the macro blocks M4 there, and the stretch runs on to a corner that the
-# macro nearly reaches. North pins cross the SRAMs on M5 to M7.
-set pin_excludes {}
-foreach inst $macro_insts {
-    set box [$inst getBBox]
-    set low [expr {[$box yMin] / double($dbu) - $macro_halo}]
-    set high [expr {[$box yMax] / double($dbu) + $macro_halo}]
-    if {$low - $core_ly < $pin_macro_clearance} {
-        set low 0
+# Since release 1.0 every pin stands where that release put it, so that the
+# top keeps its abstract. The frozen positions are generated from that
+# release's LEF, and the placement below is what made them.
+if {$frozen_pins ne ""} {
+    source $frozen_pins
+} else {
+    # A stretch of the west or east edge beside a macro takes no pins, because
+    # the macro blocks M4 there, and the stretch runs on to a corner that the
+    # macro nearly reaches. North pins cross the SRAMs on M5 to M7.
+    set pin_excludes {}
+    foreach inst $macro_insts {
+        set box [$inst getBBox]
+        set low [expr {[$box yMin] / double($dbu) - $macro_halo}]
+        set high [expr {[$box yMax] / double($dbu) + $macro_halo}]
+        if {$low - $core_ly < $pin_macro_clearance} {
+            set low 0
+        }
+        if {$core_uy - $high < $pin_macro_clearance} {
+            set high $die_uy
+        }
+        set span [format "%.2f-%.2f" $low $high]
+        if {[$box xMin] / double($dbu) - $core_lx < $pin_macro_clearance} {
+            lappend pin_excludes -exclude left:$span
+        }
+        if {$core_ux - [$box xMax] / double($dbu) < $pin_macro_clearance} {
+            lappend pin_excludes -exclude right:$span
+        }
     }
-    if {$core_uy - $high < $pin_macro_clearance} {
-        set high $die_uy
-    }
-    set span [format "%.2f-%.2f" $low $high]
-    if {[$box xMin] / double($dbu) - $core_lx < $pin_macro_clearance} {
-        lappend pin_excludes -exclude left:$span
-    }
-    if {$core_ux - [$box xMax] / double($dbu) < $pin_macro_clearance} {
-        lappend pin_excludes -exclude right:$span
-    }
-}
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+    set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+    set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
+    set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 
-# south pins are set in order so that chain N starts and ends under its strip
-set keepout_west [expr {$keepout_lx / double($dbu)}]
-set keepout_east [expr {$keepout_ux / double($dbu)}]
-set clear 3.0
-set chain_pitch [expr {$width / ($scan_chains - 1)}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain == $scan_register_chain} {
-        set x [expr {$core_ux - 6.0}]
-    } else {
-        set index [expr {$chain < $scan_register_chain ? $chain : $chain - 1}]
-        set x [expr {$core_lx + ($index + 0.5) * $chain_pitch}]
+    # south pins are set in order so that chain N starts and ends under its strip
+    set keepout_west [expr {$keepout_lx / double($dbu)}]
+    set keepout_east [expr {$keepout_ux / double($dbu)}]
+    set clear 3.0
+    set chain_pitch [expr {$width / ($scan_chains - 1)}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {$chain == $scan_register_chain} {
+            set x [expr {$core_ux - 6.0}]
+        } else {
+            set index [expr {$chain < $scan_register_chain ? $chain : $chain - 1}]
+            set x [expr {$core_lx + ($index + 0.5) * $chain_pitch}]
+        }
+        if {$x > $keepout_west - $clear && $x < $keepout_east + $clear} {
+            set x [expr {$x < $die_center ? $keepout_west - $clear - 2.0 : $keepout_east + $clear + 2.0}]
+        }
+        place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
     }
-    if {$x > $keepout_west - $clear && $x < $keepout_east + $clear} {
-        set x [expr {$x < $die_center ? $keepout_west - $clear - 2.0 : $keepout_east + $clear + 2.0}]
-    }
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
-}
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$keepout_west - $clear}] 0] -force_to_die_boundary
-place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [expr {$keepout_east + $clear}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$keepout_east + $clear + 1.0}] 0] -force_to_die_boundary
+    place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$keepout_west - $clear}] 0] -force_to_die_boundary
+    place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [expr {$keepout_east + $clear}] 0] -force_to_die_boundary
+    place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$keepout_east + $clear + 1.0}] 0] -force_to_die_boundary
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    {*}$pin_excludes -exclude bottom:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        {*}$pin_excludes -exclude bottom:*
+}
 
 # scan twins
 set swapped [swap_scan_flops $block $scan_twins scan_en]

@@ -87,6 +87,7 @@ set east_pins {out_*}
 set north_pins {reg_*}
 set south_pins {clk rst_n scan_en scan_in* scan_out*}
 set pin_macro_clearance 10.0
+set frozen_pins [file join [file dirname [info script]] pins_frozen.tcl]
 
 # floorplan: taps
 set tap_distance 25.0
