@@ -30,6 +30,62 @@ detailed_route -output_drc $REPORTS_DIR/9_route_drc.rpt \
 set violations [route_violations $REPORTS_DIR/9_route_check.rpt]
 puts "router violations: $violations"
 
+# repair passes
+# A few shorts can stay where the pins of a register column crowd M2 and M4.
+# The wires of every net with a pin on a cell near each violation are taken
+# out and those nets routed again first, while every other wire stays in
+# place unless it must make way.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($route_repair_margin * $dbu)}]
+for {set pass 1} {$violations > 0 && $pass <= $route_repair_passes} {incr pass} {
+    set report [open $REPORTS_DIR/9_route_check.rpt]
+    set text [read $report]
+    close $report
+    set names [lmap source [regexp -all -inline {net:\S+} $text] {string range $source 4 end}]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set left [expr {round($x0 * $dbu) - $margin}]
+        set bottom [expr {round($y0 * $dbu) - $margin}]
+        set right [expr {round($x1 * $dbu) + $margin}]
+        set top [expr {round($y1 * $dbu) + $margin}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+                continue
+            }
+            if {[[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    lappend names [$net getName]
+                }
+            }
+        }
+    }
+    set repaired {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend repaired $name
+    }
+    if {$repaired eq {}} {
+        error "$violations router violations name no signal net, see $REPORTS_DIR/9_route_check.rpt"
+    }
+    puts "repair pass $pass: [llength $repaired] nets routed again"
+    detailed_route -output_drc $REPORTS_DIR/9_route_drc_repair_$pass.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets $repaired
+    set violations [route_violations $REPORTS_DIR/9_route_check.rpt]
+    puts "router violations after repair pass $pass: $violations"
+}
+
 write_db $routed_db
 
 if {$violations > 0} {

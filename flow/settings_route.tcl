@@ -67,6 +67,11 @@ set repair_max_utilization 80
 # routing
 set route_layer_adjustment {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
+# detailed routing: repair passes over what the route leaves, each taking up
+# the nets of every cell within the margin (um) of a violation
+set route_repair_passes 3
+set route_repair_margin 1.5
+
 # fill
 # Each gap takes a filler of the flavor beside it, so every flavor in use
 # needs its own.
