@@ -228,3 +228,13 @@ Timing figures of the review come from the release 1.0 layout and from trials th
      - minor
      - None in the design. The held word is taken only from ``rdata``, and the weakness is listed in :doc:`verification`.
      - listed weakness
+   * - G4
+     - A mutant that holds a new gate's enable at 1 makes the registers behind the gate load in more cycles. Whether a port can see that depends on when they are read, and the mutant check's proof does not finish on a design of this size. Run signoff-6 drew one (survivor 102, beat 3 of pair 2 of the write rotation), which survived.
+     - minor
+     - None. No run can tell such a mutant from the design when no port sees it, and the testbench is locked. It is listed in :doc:`verification`.
+     - listed weakness, run signoff-6
+   * - G5
+     - The timing models of release 1.1 read the hold of ``in_data[93]`` and ``in_data[94]`` 5.3 ps (SS) and 5.4 ps (FF) better than the netlist, beyond the 5 ps of hold margin that the integration notes asked of the top for release 1.0. A top that kept only 5 ps could pass a hold miss of up to 0.4 ps there.
+     - minor
+     - The integration notes now ask for 6 ps of hold margin at the ingress inputs when they are timed through a model.
+     - ``make handoff-model`` on the views of release 1.1, run handoff-3

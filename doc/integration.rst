@@ -49,7 +49,7 @@ Every signal pin is a 0.024 um wide rectangle on the edge of the die, on M4 alon
 Positions along an edge are measured from the die's south-west corner, and the pitch is the spacing between neighbouring pins of one interface.
 ``make pin-table`` prints the table from the LEF abstract, and ``make check-abstract`` holds the abstract to the routed layout.
 
-.. list-table:: Pins of the abstract by interface, run release-1.0
+.. list-table:: Pins of the abstract by interface, runs release-1.0 and release-1.1 (the same abstract)
    :header-rows: 1
 
    * - Interface
@@ -160,6 +160,8 @@ At the top the models are timed under the hand-off constraints of their corner, 
 It fails on a difference over 5 ps, which keeps a model's error under the 8 ps hold uncertainty.
 
 Every data interface agrees with the netlist within 1 ps at both corners, but for the hold of the ingress inputs (run handoff-2).
+The figures of this section and of Constraints are those of release 1.0 (run handoff-2).
+Run handoff-3 repeated ``make handoff-check`` and ``make handoff-model`` on the views of release 1.1, and both passed: every interface agreed with the netlist within 1 ps at both corners, the ingress inputs ``in_data[93]`` and ``in_data[94]`` read up to 5.3 ps optimistic in hold at SS and 5.4 ps at FF, and the reset arcs held the clock insertion (262 ps on ``rst_n`` at SS).
 The models' setup and hold checks hold the block's 5% derates, but their clock-to-output arcs are nominal, so the top must derate the block's cell by the same 5%, as the hand-off constraints do.
 The table gives what the models leave out or time differently, and which way that errs at the top.
 
@@ -177,7 +179,7 @@ The table gives what the models leave out or time differently, and which way tha
      - 249.2 and 62.4 ps, 151.1 and 36.9 ps optimistic
    * - Ingress inputs
      - Hold from the model's tables at the driver's transition.
-     - 5.0 and 4.1 ps optimistic in hold
+     - 5.0 and 4.1 ps optimistic in hold, and 5.3 and 5.4 ps at ``in_data[93]`` in release 1.1 (run handoff-3)
    * - ``scan_en`` and the shift mode
      - No arc, since the models are written in the functional mode with ``scan_en`` low.
      - not timed
@@ -185,7 +187,7 @@ The table gives what the models leave out or time differently, and which way tha
      - Not in a model, beyond the minimum period and pulse width at each clock pin.
      - not timed
 
-The top must therefore time the two resets on the netlist and parasitics, with the hand-off constraints, rather than through the models, and must keep 5 ps of hold margin at the ingress inputs when it times them through a model.
+The top must therefore time the two resets on the netlist and parasitics, with the hand-off constraints, rather than through the models, and must keep 6 ps of hold margin at the ingress inputs when it times them through a model.
 Without input drivers the inputs switch with no transition time, and in that session the hold check of the ingress input registers reads -7.0 ps at SS and -5.9 ps at FF (run handoff-2).
 With the BUFx2 driver that the specification gives every port it reads 9.5 ps at FF on the netlist and 13.6 ps on the model (run handoff-2), so the top must drive the inputs no faster than that.
 
@@ -197,7 +199,7 @@ Signals use M1 to M7, and M8 and M9 carry only power.
 The static drop was analysed with each rail fed over the footprint of 16 um bump pads on a 50 um pitch placed on the M9 straps.
 The top must feed the macro at least that densely, and its own drop adds to the block's, so the 3% limit is shared between the levels.
 
-.. list-table:: Static drop of each rail, run release-1.0
+.. list-table:: Static drop of each rail, run release-1.1
    :header-rows: 1
 
    * - Rail
@@ -205,13 +207,13 @@ The top must feed the macro at least that densely, and its own drop adds to the 
      - Project check, SS at 0.63 V
      - Left to the top
    * - VDD
-     - 0.99% (6.96 mV)
-     - 1.71% (10.8 mV)
-     - 1.29%
+     - 0.52% (3.65 mV)
+     - 2.28% (14.4 mV)
+     - 0.72%
    * - VSS
-     - 0.98% (6.86 mV)
-     - 2.02% (12.7 mV)
-     - 0.98%
+     - 0.56% (3.94 mV)
+     - 2.23% (14.0 mV)
+     - 0.77%
 
 The sign-off reads the drop at the typical corner with the power of the workload.
 The project's check (``make ir-drop``, see :doc:`checks`) spreads the vectorless power of the cells at 1.4 GHz and the SRAM budgets over the slow corner's supply, and reads more.
@@ -252,7 +254,7 @@ In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1
 The hand-off constraints count every port delay from the clock edge at the block's clock port, the block's own insertion included, so the top measures each port path against the edge at that port.
 The models give the insertion of each tree as the clock tree paths of its clock pin.
 
-.. list-table:: Clock insertion from the clock port to the registers (ps), run release-1.0
+.. list-table:: Clock insertion from the clock port to the registers (ps), run release-1.1
    :header-rows: 1
 
    * - Clock
@@ -265,34 +267,34 @@ The models give the insertion of each tree as the clock tree paths of its clock 
    * - ``clk``
      - SS
      - 13,468
-     - 275.0
-     - 260.4
-     - 295.1
-     - 34.7
+     - 287.7
+     - 279.5
+     - 299.5
+     - 20.0
    * - ``clk``
      - FF
      - 13,468
-     - 168.5
-     - 155.9
-     - 186.1
-     - 30.3
+     - 176.6
+     - 169.5
+     - 186.5
+     - 16.9
    * - ``reg_clk``
      - SS
      - 138
-     - 83.1
-     - 82.4
-     - 83.6
-     - 1.2
+     - 110.2
+     - 109.3
+     - 111.6
+     - 2.2
    * - ``reg_clk``
      - FF
      - 138
-     - 47.1
-     - 46.4
-     - 47.6
-     - 1.2
+     - 62.4
+     - 61.7
+     - 63.3
+     - 1.7
 
 Each register's latency is taken midway between its early and late arrival, as ``make clock-report`` gives it.
-The thirteen SRAM clock pins lie from 12.1 ps before to 5.2 ps after the register mean at SS, and from 8.6 ps before to 3.3 ps after it at FF.
+The thirteen SRAM clock pins, each behind its own clock gate, lie from 9.2 ps before to 6.4 ps after the register mean at SS, and from 6.1 ps before to 6.8 ps after it at FF.
 The top must balance its own clock at the block's ``clk`` port against these insertions.
 
 Scan
@@ -303,7 +305,7 @@ In shift mode ``scan_en`` is 1 and both ``clk`` and ``reg_clk`` carry the 100 MH
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk`` registers.
 The scan flip-flops of the kit have an inverting output, so a chain with an odd number of inversions delivers its data inverted.
 
-.. list-table:: Scan chains, run release-1.0
+.. list-table:: Scan chains, run release-1.1
    :header-rows: 1
 
    * - Chains
@@ -332,32 +334,43 @@ Power
 
 The sign-off computes power at the typical corner from the activity of the testbench's sustained workload (94,405 ``clk`` cycles, 67.4 us, mode ``func``) on the final netlist with its parasitics.
 
-.. list-table:: Power by component, run release-1.0
+.. list-table:: Power by component (mW), runs release-1.0 and release-1.1
    :header-rows: 1
 
    * - Component
-     - mW
+     - Release 1.0
+     - Release 1.1
    * - internal
      - 77.30
+     - 24.88
    * - switching
      - 18.22
+     - 16.31
    * - leakage
      - 2.04
+     - 2.03
    * - SRAM budget of the specification, added by the limits
+     - 50.00
      - 50.00
    * - total
      - 147.56
+     - 93.23
    * - clock tree
      - 7.16
+     - 5.44
    * - registers
      - 20.18
+     - 14.85
    * - combinational logic
      - 19.43
+     - 19.69
    * - SRAMs
      - 100.79
+     - 53.24
 
-The SRAM figure holds each SRAM's Liberty power, about 3.90 mW for each of the thirteen (50.79 mW), and the specification's IR budget of 4 mW for each 256x128 and 2 mW for the 256x64, which the limits add on top (50.0 mW).
-Of each SRAM's 3.90 mW, 3.77 mW is the energy of its clock pin, which toggles every cycle whether or not the SRAM is enabled.
+The SRAM figure holds each SRAM's Liberty power and the specification's IR budget of 4 mW for each 256x128 and 2 mW for the 256x64, which the limits add on top (50.0 mW).
+In release 1.0 each SRAM's clock pin saw every edge, and 3.77 mW of each SRAM's 3.90 mW was the energy of that pin, 50.79 mW in all.
+In release 1.1 each SRAM's clock is gated by its registered chip enable, so the pin sees an edge in 1.1% to 6.8% of the cycles, and the thirteen SRAMs draw 3.24 mW by their Liberty views.
 The SRAM views are typical only, so the SRAM figures are estimates.
 ``make power-report`` splits a whole run's power by unit and gives each SRAM's and clock gate's enable duty.
 
@@ -367,7 +380,7 @@ What the sign-off leaves out
 The sign-off prints a note wherever a check left something out or estimated it.
 The table gives each note of the release run and what the project runs in its place, if anything.
 
-.. list-table:: Notes of the sign-off, run release-1.0
+.. list-table:: Notes of the sign-off, runs release-1.0 and release-1.1
    :header-rows: 1
 
    * - Check
@@ -392,8 +405,8 @@ The table gives each note of the release run and what the project runs in its pl
      - equivalence with ``scan_en`` at 0 only, and the ``scan_out`` outputs not compared
      - the scan check shifts every chain of the final netlist (``make scan``)
    * - rtl
-     - not a full proof: 971 of 42,878 compare points (``u_update.gen_lane[0].u_lane.u_array.dot_im_3`` and others) rest on 20,000 random cycles
-     - ``make equiv-last`` proves the final netlist equal to the RTL with ``scan_en`` at 0, EQUIVALENT in run release-1.0, a complete proof
+     - not a full proof: 971 of 42,878 compare points in release 1.0 and 970 of 42,891 in release 1.1 (``u_update.gen_lane[0].u_lane.u_array.dot_im_3`` and others) rest on 20,000 random cycles
+     - ``make equiv-last`` proves the final netlist equal to the RTL with ``scan_en`` at 0, EQUIVALENT in runs release-1.0 and release-1.1, a complete proof
    * - power
      - the activity comes from a run without cell delays, so glitch power is left out
      - none
@@ -410,5 +423,5 @@ The table gives each note of the release run and what the project runs in its pl
      - ``rst_n`` and ``reg_rst_n`` are timed by a ``set_max_delay`` alone, with no port budget
      - the resets' bounds are given in the hand-off constraints, and the top must time them on the netlist (see Timing models)
    * - mutants
-     - 4 survivors of 50 drawn mutants
+     - 4 survivors of 50 drawn mutants in each release, one of them in release 1.1 a new gate's enable held at 1
      - listed in :doc:`verification`

@@ -479,7 +479,7 @@ Release 1.1 adds the gates below, because in the power report of release 1.0 eac
      - ``rdata``
      - ``read_return``
    * - ingress write data
-     - ``mem_rx_wdata``, ``mem_tr_wdata``, ``mem_addr``, ``mem_buffer``, ``closing_buffer``
+     - ``mem_rx_wdata``, ``mem_tr_wdata``, ``mem_addr``, ``mem_buffer``, ``closing_buffer``, ``buffer_groups``
      - ``beat_valid``
    * - ingress written bits, one for each buffer
      - ``written[b]``

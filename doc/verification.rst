@@ -211,3 +211,7 @@ Before, the model drove X after an edge without an access, so a fault that took 
 Such a fault can now pass every run, and a mutant of this kind would survive (G3 in :doc:`design_review`).
 The read word is taken only into ``rdata``, in the cycle after the read, and nothing else reads the macro's output.
 The testbench is locked, so no run was added for it.
+
+The mutant check of release 1.1 (run signoff-6) drew a new survivor in control logic: the enable of the gate of beat 3 of pair 2 of the write rotation held at 1, so that beat's register loads in every cycle.
+Like the lane's gate held open, it is a power-saving enable, and no analysis or run was made to show whether a port can see it (G4 in :doc:`design_review`).
+The survivor of ``upd_written`` in symbol control was not drawn again, since that load is now the gate's enable.
