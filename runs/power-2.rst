@@ -49,4 +49,4 @@ The ECO stage added 2,084 hold buffers, and the design area came to 30,633 um2 (
      - 10,842 of 13,606 (79.7%)
 
 The layout is not the release candidate: with the new netlist the pin placer had moved the register-port pins on the north edge by 47 um and the egress pins by up to 3.4 um, which would change the abstract that the top holds.
-The pins were then frozen at the positions of release 1.0 (run power-3).
+The pins were then frozen at the positions of release 1.0, and that layout was signed off in run signoff-6.

@@ -199,6 +199,46 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`ci-2`
+   * - power-1
+     - a131f3d without the G1 and G2 fixes, work tree
+     - clock gating as first planned, SRAM pin registers gated: stopped in detailed routing
+     - 0.0 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 2
+     - 
+     - :doc:`power-1`
+   * - power-2
+     - a131f3d, work tree, pins not frozen
+     - ECO and GDS, then the power, slack and clock checks
+     - +17.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 30,633 (63%)
+     - :doc:`power-2`
+   * - signoff-6
+     - 9eb0b35, work tree
+     - ``make signoff`` of the gated layout with the pins frozen, with the record
+     - +11.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 30,556 (63%)
+     - :doc:`signoff-6`
+   * - handoff-3
+     - 9eb0b35, views of signoff-6
+     - ``make handoff-check`` and ``make handoff-model``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-3`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
