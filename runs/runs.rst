@@ -239,6 +239,26 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`handoff-3`
+   * - drc-2
+     - layout of signoff-6
+     - the kit's DRC deck on four more draws of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-2`
+   * - release-1.1
+     - d944e79 (tag v1.1), clean clone
+     - ``make signoff`` with the release bars, then ``make handoff``
+     - +11.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 30,556 (63%)
+     - :doc:`release-1.1`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
