@@ -1,3 +1,4 @@
+rtl/svd_clock_gate.sv
 rtl/svd_sram_256x128.sv
 rtl/svd_sram_256x64.sv
 rtl/model/fakeram_256x128.v

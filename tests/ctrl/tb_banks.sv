@@ -4,6 +4,7 @@ module tb_banks;
 
   logic               clk = 1'b0;
   logic               rst;
+  logic               scan_en = 1'b0;
   logic               ingress_ce;
   logic               ingress_buffer;
   logic [7:0]         ingress_addr;

@@ -38,7 +38,7 @@ module tb_egress;
   logic [1:0]         out_mode;
 
   svd_banks u_banks (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .ingress_ce(1'b0), .ingress_buffer(1'b0), .ingress_addr(8'd0), .ingress_rx_wdata(96'd0), .ingress_tr_wdata(96'd0),
     .upd_buffer(upd_buffer), .upd_ce(upd_ce), .upd_we(upd_we), .upd_addr(upd_addr), .upd_wdata(upd_wdata),
     .upd_rdata(upd_rdata), .egress_ce(read_ce), .egress_addr(read_addr), .egress_mode(read_mode),

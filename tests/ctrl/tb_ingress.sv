@@ -4,6 +4,7 @@ module tb_ingress;
 
   logic               clk = 1'b0;
   logic               rst;
+  logic               scan_en = 1'b0;
   logic               in_valid;
   logic               in_ready;
   logic [191:0]       in_data;
