@@ -44,3 +44,18 @@ For its first 16 minutes a single-threaded power check of another layout ran bes
 
 The routed layout checks still set the length of the run, and the longest of them was the routing check (the trial's last to finish, at 1,218 s).
 The clone lay outside the project's parent folder, so the lock check had no locked files to compare, as in run ci-1.
+
+Release 1.1
+-----------
+
+``.ci/run`` ran again on a clean clone of commit 8573569, with the gated RTL of release 1.1 and an empty HOME, with nothing else running, and passed all 15 steps in 1,465 s (24 min 25 s).
+
+::
+
+  sources              passed       0    426    426
+  place                passed       0     72     72
+  early                passed      72    477    405
+  eco                  passed      72    419    347
+  layout-checks        passed    419   1459   1040
+  whole run: 1459 s
+  15 passed, 0 failed

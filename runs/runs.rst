@@ -190,8 +190,8 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 30,573 (63%)
      - :doc:`release-1.0`
    * - ci-2
-     - b67b1c4, clean clone
-     - ``.ci/run`` with an empty HOME, constraint audits left to the early run
+     - b67b1c4 and 8573569, clean clones
+     - ``.ci/run`` with an empty HOME, constraint audits left to the early run, 29 min 4 s and 24 min 25 s
      - 
      - 
      - 
