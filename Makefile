@@ -1,7 +1,7 @@
 TOP := iolite_svd
 BUILD := build/$(TOP)
 TRIALS := build/synth_trials
-THREADS := 4
+THREADS := 8
 # The layout repeats exactly at a fixed THREADS. The sign-off's checks run
 # side by side on cores of their own.
 SIGNOFF_JOBS ?= 8
@@ -128,7 +128,7 @@ $(GLOBAL_PLACE_DB): $(BUILD)/global_place.stamp
 	$(call layout,flow/global_place.tcl,$(BUILD)/3_2_global_place.log)
 
 $(BUILD)/detail_place.stamp: $(GLOBAL_PLACE_DB) FORCE
-	$(call stamp,detail_place,$(FLOW_COMMON) flow/detail_place.tcl $(GLOBAL_PLACE_DB))
+	$(call stamp,detail_place,$(FLOW_COMMON) flow/detail_place.tcl flow/cut_counts.tcl $(GLOBAL_PLACE_DB))
 
 $(PLACE_DB) $(PLACE_DEF) &: $(BUILD)/detail_place.stamp
 	$(call layout,flow/detail_place.tcl,$(BUILD)/3_3_place.log)
@@ -148,7 +148,7 @@ $(CTS_DB): $(BUILD)/cts.stamp
 	$(call layout,flow/cts.tcl,$(BUILD)/7_cts.log)
 
 $(BUILD)/global_route.stamp: $(CTS_DB) FORCE
-	$(call stamp,global_route,$(ROUTE_COMMON) flow/global_route.tcl $(CTS_DB))
+	$(call stamp,global_route,$(ROUTE_COMMON) flow/global_route.tcl flow/cut_counts.tcl $(CTS_DB))
 
 $(GLOBAL_ROUTE_DB): $(BUILD)/global_route.stamp
 	$(call layout,flow/global_route.tcl,$(BUILD)/8_global_route.log)

@@ -207,9 +207,10 @@ foreach {west east} $sram_row {
 puts "channel taps added: $channel_taps"
 
 # pins
-# Since release 1.0 every pin stands where that release put it, so that the
-# top keeps its abstract. The frozen positions are generated from that
-# release's LEF, and the placement below is what made them.
+# Since the two-lane outline was frozen every pin stands where the first
+# layout in it put it, so that later netlists keep the abstract. The frozen
+# positions are generated from that layout's LEF, and the placement below
+# is what made them.
 if {$frozen_pins ne ""} {
     source $frozen_pins
 } else {
@@ -239,20 +240,29 @@ if {$frozen_pins ne ""} {
     set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
     set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 
-    # south pins are set in order so that chain N starts and ends under its strip
+    # south pins are set in order so that chain N starts and ends under its
+    # strip. The chains share the edge on both sides of the keep-out evenly,
+    # clear of the clock, reset and scan enable pins beside it.
     set keepout_west [expr {$keepout_lx / double($dbu)}]
     set keepout_east [expr {$keepout_ux / double($dbu)}]
     set clear 3.0
-    set chain_pitch [expr {$width / ($scan_chains - 1)}]
+    set west_lx [expr {$core_lx + 2.0}]
+    set west_ux [expr {$keepout_west - $clear - 3.0}]
+    set east_lx [expr {$keepout_east + $clear + 4.0}]
+    set east_ux [expr {$core_ux - 9.0}]
+    set edge_length [expr {($west_ux - $west_lx) + ($east_ux - $east_lx)}]
+    set chain_pitch [expr {$edge_length / ($scan_chains - 1)}]
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$chain == $scan_register_chain} {
             set x [expr {$core_ux - 6.0}]
         } else {
             set index [expr {$chain < $scan_register_chain ? $chain : $chain - 1}]
-            set x [expr {$core_lx + ($index + 0.5) * $chain_pitch}]
-        }
-        if {$x > $keepout_west - $clear && $x < $keepout_east + $clear} {
-            set x [expr {$x < $die_center ? $keepout_west - $clear - 2.0 : $keepout_east + $clear + 2.0}]
+            set offset [expr {($index + 0.5) * $chain_pitch}]
+            if {$offset < $west_ux - $west_lx} {
+                set x [expr {$west_lx + $offset}]
+            } else {
+                set x [expr {$east_lx + $offset - ($west_ux - $west_lx)}]
+            }
         }
         place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
         place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary

@@ -103,6 +103,10 @@ global_route -end_incremental -guide_file $route_guide
 
 write_db $global_route_db
 
+# wires and tracks across the lane seams and the keep-out's north edge
+source [file join [file dirname [info script]] cut_counts.tcl]
+report_cuts $block $route_guide $REPORTS_DIR/8_global_route_cuts.rpt
+
 # reports
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $REPORTS_DIR/8_global_route_setup.rpt

@@ -22,7 +22,7 @@ set place_db $RESULTS_DIR/3_3_place.odb
 set place_def $RESULTS_DIR/3_place.def
 
 # threads
-set_thread_count 4
+set_thread_count 8
 
 # kit
 set tech_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
@@ -54,11 +54,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 
 # floorplan: outline
-# The outline is frozen at RTL freeze. It is the core that 62% and 1.8:1
-# gave from the measured areas of the flow-2 netlist, and the derivation
-# below serves again only with both sizes cleared.
-set core_width 294.948
-set core_height 163.890
+# The outline is frozen with the two-lane RTL. It is the core that 62% and
+# 1.8:1 gave from the measured areas of that netlist (115,071 cells), and
+# the derivation below serves again only with both sizes cleared.
+set core_width 328.374
+set core_height 182.520
 set target_utilization 0.62
 set utilization_tolerance 0.04
 set aspect_ratio 1.8
@@ -70,7 +70,7 @@ set sram_row {rx0 rx1 tr0 tr1 u0 v0 u1 v1 u2 v2 u3 v3}
 set sram_band s
 set sram_pattern {^u_banks[./]u_%s[./]u_macro$}
 set row_macro fakeram_256x128
-set channel_max 14.0
+set channel_max 22.0
 set channel_min 10.0
 set macro_halo 1.08
 
@@ -110,14 +110,17 @@ set synchronizer_first_stage {[./]meta(\[[0-9]+\])?(\$|$)}
 # power grid
 # The M5 and M6 straps stand twice as dense as first planned, and M8 four
 # times. With the first grid the routed layout dropped 6.8% on VDD, mostly
-# between the rails and M6 under dense registers and clock buffers.
+# between the rails and M6 under dense registers and clock buffers. At two
+# lanes the lowest VSS bumps stand 42 um above the south edge, and the M9
+# straps under each bump are widened from 1.6 um so that the south strip
+# reaches them. Straps closer than about 3 um are dropped by the grid tool.
 set rail_width 0.018
 set band_m5 {width 0.12 pitch 2.7 offset 1.0}
 set sram_m5 {width 0.12 pitch 1.44 offset 0.72}
 set grid_m6 {width 0.288 pitch 5.4 offset 2.0}
 set grid_m7 {width 0.544 pitch 12.5 offset 3.125}
 set grid_m8 {width 2.0 pitch 6.25 offset 1.5}
-set grid_m9 {width 1.6 group {-5.0 0.0 5.0}}
+set grid_m9 {width 2.8 group {-6.0 0.0 6.0}}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.08
 set cut_pitch_m8_m9 0.114

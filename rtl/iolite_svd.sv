@@ -1,5 +1,5 @@
 module iolite_svd #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -35,8 +35,10 @@ foreach {-> name milliwatts} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=
     dict set macro_mw $name $milliwatts
 }
 
-# logic at the top of the architecture's estimate
-set logic_mw 70.0
+# The logic is costed at 112 mW, the 70 mW of the one-lane block scaled by
+# cell area to two lanes, well above the workload's average, because both
+# lanes draw at once during an update.
+set logic_mw 112.0
 if {[info exists ::env(IR_LOGIC_MW)]} {
     set logic_mw $::env(IR_LOGIC_MW)
 }

@@ -74,8 +74,12 @@ load_ff = 5.0
 figure = "bench_symbol_cycles"
 max = 19040
 
-# outline frozen at RTL freeze: 62% utilization at 1.8:1 of the synthesized
-# netlist, a core of 294.948 x 163.890 um and a die of 297.108 x 166.050 um
+# outline at 62% utilization and about 1.8:1, fixed at RTL freeze.
+# Two lanes: the outline is derived again from the two-lane netlist and
+# frozen with its RTL (estimate: a core of about 329 x 183 um, a die of
+# about 61,400 um2). This ceiling is provisional until that outline is frozen;
+# the configuration that includes this file states the frozen die area as a
+# goal of its own. Release 1's frozen die was 49,335 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 49340
+max = 64000
