@@ -4,7 +4,7 @@
 Two updates run back to back on one set of banks. Each marks a few groups as
 written, and the reference model's lane gives their expected words; every
 other group must keep its words. Some groups are chosen to reach the norm
-floors, the reciprocal floors and saturation.
+floors, the reciprocal floors, saturation and norms above 2^28.
 """
 
 import argparse
@@ -17,6 +17,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import lane  # noqa: E402
+from model.block import IDENTITY  # noqa: E402
 from model.fixed import (  # noqa: E402
     Q1_11, Q1_15, UQ4_12, from_complex, from_float, pack_bank, pack_observation, pack_sigma,
 )
@@ -27,8 +28,13 @@ GROUPS = 256
 # frames, both halves of a frame and the last pair
 WRITTEN = (
     [0, 1, 2, 5, 6, 7, 9, 14, 31, 64, 65, 100, 129, 130, 200, 254, 255],
-    [0, 3, 4, 8, 15, 16, 63, 101, 128, 131, 199, 201, 253, 255],
+    [0, 3, 4, 8, 15, 16, 63, 66, 101, 128, 131, 199, 201, 253, 255],
 )
+
+# Group 66 is in lane 1 at two and at four lanes. Sigma near full scale, a
+# small training vector and the large step of the second update put n of its
+# modes in [2^28, 2^30), where g18 is rounded at bit 12 of the scaled sum.
+LARGE_NORM_GROUP = 66
 
 
 def unitary(generator):
@@ -66,6 +72,11 @@ def initial_state(generator):
     s[6] = pack_sigma([0, 0, 0, 0])
     v[6] = [0, 0, 0, 0]
     s[129] = pack_sigma([from_float(15.9, UQ4_12)] * 4)
+
+    # large norms
+    u[LARGE_NORM_GROUP] = list(IDENTITY)
+    v[LARGE_NORM_GROUP] = list(IDENTITY)
+    s[LARGE_NORM_GROUP] = pack_sigma([from_float(15.9, UQ4_12)] * 4)
     return u, v, s
 
 
@@ -87,6 +98,8 @@ def observations(generator, index):
     x[129] = observation(np.array([0.999, 0.999j, -0.999, -0.999j]))
     if index == 1:
         y[255] = full
+        y[LARGE_NORM_GROUP] = observation(np.full(4, 0.95 + 0.95j))
+        x[LARGE_NORM_GROUP] = observation(np.full(4, 0.02 + 0.02j))
     return y, x
 
 
@@ -112,6 +125,7 @@ def main():
     write_words(out / "s_initial.hex", s, 16)
 
     floors = 0
+    large_norms = 0
     for index, (written, k) in enumerate(zip(WRITTEN, args.steps)):
         y, x = observations(generator, index)
         write_words(out / f"rx_{index}.hex", y, 32)
@@ -124,13 +138,19 @@ def main():
             u[group], v[group], s[group], trace = lane.update_group(y[group], x[group], u[group], v[group], s[group], k)
             floors += sum(mode["g"] is None for mode in trace["modes"])
             floors += sum(mode["g_v"] is None for mode in trace["modes"])
+            if group == LARGE_NORM_GROUP:
+                large_norms += sum(mode["g"] is not None and mode["g"].exponent == 14 and mode["g"].g24 & 16 != 0
+                                   for mode in trace["modes"])
 
         for i in range(4):
             write_words(out / f"u{i}_expected_{index}.hex", [u[group][i] for group in range(GROUPS)], 32)
             write_words(out / f"v{i}_expected_{index}.hex", [v[group][i] for group in range(GROUPS)], 32)
         write_words(out / f"s_expected_{index}.hex", s, 16)
 
-    print(f"generate: {len(WRITTEN[0]) + len(WRITTEN[1])} group updates, {floors} modes under a norm floor")
+    print(f"generate: {len(WRITTEN[0]) + len(WRITTEN[1])} group updates, {floors} modes under a norm floor, "
+          f"{large_norms} modes of group {LARGE_NORM_GROUP} with n in [2^28, 2^30) and g18 rounded up")
+    if large_norms == 0:
+        sys.exit(f"generate: no mode of group {LARGE_NORM_GROUP} has n in [2^28, 2^30) with g18 rounded up")
 
 
 if __name__ == "__main__":
