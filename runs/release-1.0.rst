@@ -4,7 +4,7 @@ release-1.0: the release run from a clean clone
 Commit e1fed22 was cloned into an empty folder beside the locked copies of the limits, testbench and cases, with no build folder, and ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran there, followed by ``make handoff``.
 It synthesized the block, ran every layout stage to the ECO and the GDS, wrote the hand-off views, ran the whole sign-off in both modes with the release bars and then the project's own checks.
 The whole target took 66 minutes (3,976 s), of which the flow to the GDS and the views took about 10, and ``make handoff`` took 62 s more.
-The tag ``v1.0`` marks the commit.
+Release 1.0 is that commit, e1fed22. A tag ``v1.0`` was set in the working repository but is not part of what a clone receives, so the commit is the release's name.
 
 A first try with ``SIGNOFF_FLAGS="--release --record"`` stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so the release run compares its figures with ``runs/signoff.csv``, which run signoff-5 wrote (H8 in ``doc/design_review.rst``).
 

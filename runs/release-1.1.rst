@@ -4,7 +4,12 @@ release-1.1: the release run of the gated layout from a clean clone
 Commit d944e79 was cloned into an empty folder beside the locked copies of the limits, testbench and cases, with no build folder, and ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran there, followed by ``make handoff``.
 It synthesized the gated RTL, ran every layout stage to the ECO and the GDS, wrote the hand-off views, ran the whole sign-off in both modes with the release bars and then the project's own checks.
 The whole target took 54 minutes (3,252 s), beside two DRC runs of run drc-2, and ``make handoff`` took 52 s more and left the work tree unchanged.
-The tag ``v1.1`` marks the commit.
+Release 1.1 is that commit, d944e79. A tag ``v1.1`` was set in the working repository but is not part of what a clone receives, so the commit is the release's name.
+
+Note that d944e79 does not pass the project's own test command, ``make ci``.
+The unit testbenches of ingress and banks (``make units-control``) did not compile there, because they did not connect the new ``scan_en`` ports and did not list the clock gate wrapper.
+Commit b7ced75 fixed the testbenches, with the RTL and layout unchanged, and ``make ci`` passed from a clean clone of 8573569 (run ci-2).
+The sign-off run above does not run the unit testbenches, so its verdict stands for the design.
 
 ::
 
