@@ -100,7 +100,7 @@ The limit and the SRAM budgets are read from the sign-off limits, ``signoff/ioli
      - 2 mW
      - at the macro's supply pins
    * - logic
-     - 70 mW, the top of the architecture's estimate (``IR_LOGIC_MW``)
+     - 112 mW (``IR_LOGIC_MW``), the 70 mW that the one-lane releases used scaled by cell area to two lanes (70 x 19,813 / 12,402 um²), well above the workload's average, because both lanes draw at once during an update (T2 in :doc:`design_review`)
      - placed design: shared among the cells in proportion to their vectorless power at 1.4 GHz, or to a per-instance power report given as ``IR_POWER``. Floorplan: spread uniformly over the rows, through the tap cells, each weighted by the length of row around it
 
 The figure is the largest drop at any instance supply pin, as a share of the supply, for each rail.

@@ -132,15 +132,15 @@ Counts are from synthesis at the slow corner with the lane kept as a module (run
      - Fix
      - Covered by
    * - S1
-     - Each lane synthesizes to 43,700 to 52,400 cells against 19,000 in the plan (run synth-lanes). Two lanes give 116,332 cells and four give 217,998, beyond the about 110,000 cells that the sign-off fits on this machine in one level.
+     - Each lane synthesizes to 43,700 to 52,400 cells against 19,000 in the plan (run synth-lanes). Two lanes give 116,332 cells and four give 217,998, beyond the about 110,000 cells that the sign-off was expected to fit on this machine in one level.
      - serious
-     - ``LANES`` is 1, which gives 72,634 cells with the lane kept as a module and 72,033 flat (run flow-2), the count nearest the 81,000 estimate that the sign-off can hold. The requirements allow the sizing parameter below its range in this case.
-     - trial synthesis at one to four lanes, recorded in the table of runs
+     - Releases 1.0 and 1.1 had ``LANES`` = 1, below the range. That limit of the sign-off was never measured on this design, so the finding is reversed for release 2.0: ``LANES`` is 2, the lowest count of the range and the one nearest the 81,000 estimate, and the sign-off's memory and time are measured on it (T4 below).
+     - trial synthesis at one to four lanes (run synth-lanes), and the whole sign-off at two lanes (run signoff-7)
    * - S2
-     - With one lane the update takes 16,442 cycles, so a symbol's results are out about 17,650 cycles after its end-of-symbol beat, against 19,040 cycles a symbol. Egress stalls that add up to more than about 1,390 cycles in one symbol delay the next update, and ingress then holds ``in_ready`` low.
+     - With two lanes the update takes 8,282 cycles, so a symbol's results are out about 9,490 cycles after its end-of-symbol beat, against 19,040 cycles a symbol (one lane: 16,442 and about 17,650). Egress stalls that add up to more than about 9,550 cycles in one symbol delay the next update, and stalls of more than about 20,300 cycles hold ``in_ready`` low at the next end-of-symbol beat.
      - moderate
-     - None in the design. The margin and the backpressure rule are stated in :doc:`interface`, and the precoder must take a symbol's beats within that margin to keep the symbol rate.
-     - workload run at the symbol rate printing ``symbol_cycles``, compared with the 19,040-cycle limit
+     - None in the design. The margin and the backpressure rule are stated in :doc:`interface` and derived in :doc:`schedule`, and the precoder must take a symbol's beats within that margin to keep the symbol rate.
+     - workload run at the symbol rate printing ``symbol_cycles`` (9,489 at two lanes, run flow-5), compared with the 19,040-cycle limit
 
 Hand-off
 --------
@@ -231,10 +231,83 @@ Timing figures of the review come from the release 1.0 layout and from trials th
    * - G4
      - A mutant that holds a new gate's enable at 1 makes the registers behind the gate load in more cycles. Whether a port can see that depends on when they are read, and the mutant check's proof does not finish on a design of this size. Run signoff-6 drew one (survivor 102, beat 3 of pair 2 of the write rotation), which survived.
      - minor
-     - None. No run can tell such a mutant from the design when no port sees it, and the testbench is locked. It is listed in :doc:`verification`.
-     - listed weakness, run signoff-6
+     - None. The two-lane draw gave the same survivor, and a comparison with the design under all eight runs and the write schedule show that no port sees it (:doc:`verification`).
+     - runs signoff-6 and flow-5, comparison of the survivor with the design
    * - G5
      - The timing models of release 1.1 read the hold of ``in_data[93]`` and ``in_data[94]`` 5.3 ps (SS) and 5.4 ps (FF) better than the netlist, beyond the 5 ps of hold margin that the integration notes asked of the top for release 1.0. A top that kept only 5 ps could pass a hold miss of up to 0.4 ps there.
      - minor
      - The integration notes now ask for 6 ps of hold margin at the ingress inputs when they are timed through a model.
      - ``make handoff-model`` on the views of release 1.1, run handoff-3
+
+
+Two lanes of release 2.0
+------------------------
+
+The move to two lanes was reviewed like the plan, against the requirements, the plan and the specification, before the layout was built at two lanes.
+The reviewer worked the bank schedule at cycle level for every window of an update at one to four lanes and found no access outside its lane and slot and no macro with two accesses in a cycle.
+The figures of the failing cases are the review's estimates, and the last column gives what was measured since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The interface gave ``LANES`` a default of 1 and the testbench instantiates the block with its defaults, so every RTL run, the schedule's assertions, coverage and mutants would check one lane while two are built. At two lanes half of the 8,704 beats that the write rotation's beat registers take come from lane 1.
+     - serious
+     - The block's default is ``LANES`` = 2, which the testbench, synthesis, the equivalence check and the sign-off all read. Each beat gate's enable is the take of its pair from whichever lane the slot names, so it serves both lanes.
+     - every testbench run at two lanes with the schedule's assertions, ``update_cycles`` 8,296 and ``symbol_cycles`` 9,489, coverage and mutants at two lanes (run flow-5), and the equivalence of the last netlist (run signoff-7)
+   * - T2
+     - The taller die moves the lowest VSS bump row from 33 to 42 um above the south edge, where the drop is highest. With the logic costed at the one-lane power density over the two-lane cells, about 112 mW, VSS drops about 2.9 to 3.2%, while the project's check, still at 70 mW, would read about 1.9%.
+     - serious
+     - The project's check costs the logic at 112 mW, and the M9 straps under each bump are widened from 1.6 to 3.2 um.
+     - the project's drop check on the routed layout: VSS 2.97% at 112 mW with the old straps (run flow-5), and the figures of runs flow-6 and signoff-7 with the wide straps
+   * - T3
+     - If every SLVT cell of release 1.1 sat in its lane, two lanes would give 33.6% SLVT cells against the 32% limit.
+     - serious
+     - None needed. The share was measured on the two-lane layout.
+     - the SLVT check on the routed layout: 28.65% of 138,409 cells (run flow-5)
+   * - T4
+     - The two-lane layout holds about 128,000 to 136,000 cells, and a linear estimate from the machine's known sizes gives 52 to 54 GB for the sign-off on a 48 GB machine.
+     - serious
+     - The sign-off's peak memory and wall time are measured on the first two-lane layout, and its job count is set from them. A capacity limit, if met, stays an open item of the tool and takes no lane away.
+     - run signoff-7
+   * - T5
+     - The one-lane outline would be 77% full with two lanes, and the re-derived die of about 61,400 um² exceeds the die limit of 49,340 um² that release 1 froze.
+     - serious
+     - A new RTL freeze at two lanes with the outline derived again by the floorplan's rule (:doc:`floorplan`), a core of 328.374 x 182.520 um and a die of 61,043 um², under the limits' provisional ceiling of 64,000 um². The sign-off configuration holds the frozen die area as a goal.
+     - the floorplan check's utilization rule and the sign-off's goals (runs flow-5 and signoff-7)
+   * - T6
+     - Release 1.0's frozen pins would put ``rst_n``, ``scan_en`` and the pins of chains 7 and 8 inside the new keep-out, and egress pins beside the raised S macro.
+     - moderate
+     - The pins are placed again at the new outline by the floorplan's rules and frozen from the first two-lane layout's abstract. The integration notes state that release 2.0 moves every pin.
+     - the floorplan check's pin rules (run flow-5), ``make check-abstract`` and ``make pin-table`` on the release 2.0 abstract
+   * - T7
+     - The plan gives the extra width to the channels, about 21.5 um each, while the floorplan's rule held them between 10 and 14 um. The keep-out covers about 10 um of lane 0 and 30 um of lane 1 rather than the seam.
+     - minor
+     - The channel limit is 22 um, so the row spans the core with channels of 21.276 um, and :doc:`floorplan` describes the keep-out under the two lanes as placed.
+     - the floorplan check's macros and taps rules (run flow-5)
+   * - T8
+     - The interface, specification, schedule, floorplan, integration notes and README gave one-lane figures, among them the egress stall margin that the precoder must keep.
+     - moderate
+     - Each is restated once for two lanes.
+     - workload and stall runs (run flow-5)
+   * - T9
+     - Chains 7 and 8 got the same south pin position at any width, because the middle of chain 7's strip falls on the keep-out's centre, and H7 was left because release 1's pins stayed where they were.
+     - minor
+     - The chains share the edge on both sides of the keep-out evenly, clear of the clock, reset and scan enable pins.
+     - ``make pin-table`` on the release 2.0 abstract, and the floorplan check's scan and pin rules (run flow-5)
+   * - T10
+     - The count of 33 rotation wires for each further lane leaves out each lane's own enables, so the busiest cut carries 384 to 396 wires, 8% of the tracks.
+     - minor
+     - None needed at 8%. The placed cut counts are recorded.
+     - cut counts at placement and global route (run flow-5)
+   * - T11
+     - The plan gives about 8,260 cycles for the two-lane update, and the schedule's derivation gives 8,282.
+     - minor
+     - The specification uses 8,282.
+     - ``update_cycles`` 8,296 = 8,282 + 14 (run flow-5)

@@ -145,7 +145,7 @@ Every data input and output is registered next to its pin.
 ``in_ready``, ``out_valid`` and ``reg_ack`` come straight from flip-flops.
 ``scan_out`` is tied to 0 in the RTL, and the chains are stitched after placement.
 In functional mode ``scan_en`` must be 0.
-The top has one parameter, ``LANES`` (1 to 4, default 1), the number of update lanes.
+The top has one parameter, ``LANES`` (1 to 4, default 2), the number of update lanes.
 It changes the update time and nothing else that is seen at the ports.
 
 Clocks and resets
@@ -250,9 +250,11 @@ Every address of U_i and V_i (i = 0 to 3) gets the column e_i, with entry i at I
 One address is written each cycle, and the whole initialization takes about 260 cycles.
 STATUS.initialized is 0 from the start until then, and no update starts before it.
 
-With one lane an update takes 16,442 cycles from its start, and a symbol of 256 groups is out about 17,650 cycles after its end-of-symbol beat, against 19,040 cycles a symbol.
-Egress stalls that add up to more than about 1,390 cycles in one symbol therefore delay the next update, and ingress then holds ``in_ready`` low.
-The update time for each lane count is derived in :doc:`schedule`.
+With two lanes an update takes 8,282 cycles from its start, and a symbol of 256 groups is out about 9,490 cycles after its end-of-symbol beat, against 19,040 cycles a symbol.
+With one symbol every 19,040 cycles, egress stalls that add up to less than about 9,550 cycles in one symbol do not delay the next update, and longer stalls delay it.
+Stalls of more than about 20,300 cycles in one symbol also hold ingress.
+``in_ready`` then falls after the end-of-symbol beat of the second symbol after the stalled one, because the symbol in between has not finished its update and its buffer is not yet free.
+The update time for each lane count and these margins are derived in :doc:`schedule`.
 
 Egress
 ------

@@ -1,7 +1,7 @@
 Update schedule
 ===============
 
-The update engine runs ``LANES`` lanes (1 to 4, 1 in this design) on one fixed schedule.
+The update engine runs ``LANES`` lanes (1 to 4, 2 in this design) on one fixed schedule.
 A lane takes a pair of groups at a time, groups 2P (A) and 2P + 1 (B) of pair P, and runs their four modes interleaved.
 It starts a mode every 16 cycles, alternating between the groups, so each group starts a mode every 32 cycles.
 The 128 cycles of the four modes are a frame, and the 32 cycles of one mode of group A are a window.
@@ -578,45 +578,54 @@ That write reaches its macro at the end of the next cycle, and ``upd_done`` is h
      - 508
      - 16,442
 
-With one lane the 16,442 cycles are 32 for the start and the first prologue, 128 frames of 128 cycles, and 26 for the write-back of the last mode of group B and its macro write.
-With four lanes the 4,250 cycles are 32 for the start and the first prologue, 96 of stagger, 32 frames of 128 cycles, and the same 26.
+With two lanes, as in this design, the pairs split 64 and 64, and pair 127 is frame 63 of lane 1, which starts in window 253.
+The 8,282 cycles are 32 for the start and the first prologue, 32 of stagger for lane 1, 64 frames of 128 cycles, and 26 for the write-back of the last mode of group B and its macro write.
+With one lane the same parts give 32 + 128 x 128 + 26 = 16,442 cycles, and with four lanes 32 + 96 + 32 x 128 + 26 = 4,250.
 The update engine is busy for the whole time, whatever the written bits are.
 
 The symbol time adds egress to this.
 Egress sends at least 6 beats in every 7 cycles against its FIFO credits, so GROUPS x 4 = 1,024 beats take about 1,195 cycles.
-With one lane a symbol of 256 groups is therefore out about 16,442 + 1,195 = 17,640 cycles after its end-of-symbol beat, against 19,040 cycles (13.6 us) a symbol.
-The testbench's workload run measures 17,649 cycles for ``symbol_cycles`` and 16,456 for ``update_cycles`` (run ``signoff-1`` in the table of runs).
-``update_cycles`` counts from the end-of-symbol beat to the first egress beat, 14 cycles more than the update itself.
+With two lanes a symbol of 256 groups is therefore out about 8,282 + 1,195 = 9,477 cycles after its end-of-symbol beat, against 19,040 cycles (13.6 us) a symbol.
+The testbench's workload run measures 9,489 cycles for ``symbol_cycles`` and 8,296 for ``update_cycles`` (run ``flow-5`` in the table of runs).
+``update_cycles`` counts from the end-of-symbol beat to the first egress beat, 14 cycles more than the update itself, so the measured update is the 8,282 cycles of the table.
+The measured symbol time leaves 19,040 - 9,489 = 9,551 cycles of each symbol.
+
+The margin absorbs egress backpressure.
+With one end-of-symbol beat every 19,040 cycles, the update of symbol n + 1 waits only if egress of symbol n is still reading the banks when the buffer of symbol n + 1 is handed over.
+Egress stalls that add up to less than 9,551 cycles in symbol n therefore do not delay the next update, and longer stalls delay it by the excess.
+Ingress is held at the end-of-symbol beat of symbol n + 2 if the buffer of symbol n + 1 is not yet free, that is, if its update is not done.
+That update ends about 9,489 + 8,282 cycles plus the stalls after the end-of-symbol beat of symbol n, and the end-of-symbol beat of symbol n + 2 comes 2 x 19,040 = 38,080 cycles after it.
+Egress may therefore stall for up to about 38,080 - 9,489 - 8,282 = 20,309 cycles in one symbol before ``in_ready`` is held low.
 
 Wires across the band
 ---------------------
 
-Each bus of the rotations runs along the band between its channel and the lane, and can cross any vertical cut of the band.
-The counts follow from the ports of the lane, the rotations and the bank requests.
+Each bus of the rotations runs along the band between its channel and the lanes, and can cross any vertical cut of the band.
+The counts follow from the ports of a lane, the rotations and the bank requests.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
-     - Wires at one lane
+     - Wires at two lanes
    * - read buses, one per pair, 32 bits
      - 128
    * - observation bus
      - 32
    * - S read bus
      - 32
-   * - write bus of the lane, 32 bits and the enable
-     - 33
-   * - bank requests, ``upd_ce`` and ``upd_addr`` of 11 ports and ``upd_we`` of the 9 that the lane writes
+   * - write buses, one per lane, 32 bits and the enable
+     - 66
+   * - bank requests, ``upd_ce`` and ``upd_addr`` of 11 ports and ``upd_we`` of the 9 that the lanes write
      - 108
-   * - slot, window, start, busy, clock enable, STEP and written bits to the lane
+   * - slot, window, start, busy, clock enable, STEP and written bits to the lanes
      - 15
    * - Total
-     - 348
+     - 381
 
-The bank requests are counted as if the sequencer sat at one end of the band, so 348 is the most at any cut.
-Every further lane adds its own write bus of 33 wires, and shares the other buses.
-The tracks at each cut, and the wires that the placement of run flow-2 puts across them, are given in :doc:`floorplan`.
+The bank requests are counted as if the sequencer sat at one end of the band, so 381 is the most at any cut.
+Each lane has its own write bus of 33 wires and shares the other buses, so one lane needs 348 wires.
+The tracks at each cut, and the wires that the placement puts across them, are given in :doc:`floorplan`.
 
 Checks
 ------

@@ -22,7 +22,7 @@ Data flow
    * - Observation buffers
      - four 256x128 SRAMs: received ping (RX0) and pong (RX1), training ping (TR0) and pong (TR1)
    * - Update engine
-     - ``LANES`` update lanes (one in this design), the read and write rotations between lanes and banks, the frame sequencer
+     - ``LANES`` update lanes (two in this design), the read and write rotations between lanes and banks, the frame sequencer
    * - Update lane
      - complex multiply-accumulate array, scalar multiplier pair, reciprocal square root and divide unit, residual, vector and accumulator registers, fixed schedule
    * - Matrix banks
@@ -41,21 +41,26 @@ The next update starts only after egress has issued its last bank read, so lanes
 Lanes and symbol time
 ---------------------
 
-``LANES`` is 1.
-Trial synthesis gives 72,634 cells with one lane and 116,332 with two (run ``synth-lanes`` in the table of runs).
-The sign-off fits about 110,000 cells in one level on this kit, so the block has one lane instead of the planned two to four (S1 in :doc:`design_review`).
+``LANES`` is 2, the lowest count of the range of 2 to 4.
+Trial synthesis gives 72,634 cells with one lane and 116,332 with two, of which 19,004 are flip-flops (run ``synth-lanes`` in the table of runs).
+The flow's synthesis of the two-lane block gives 115,071 cells, 19,004 of them flip-flops, and 33,438.6 um² with the SRAMs, and meets its clock estimate by 2 ps (run ``flow-5``).
+The planned size is therefore about 115,000 cells, against the requirements' estimate of about 81,000.
 
-A lane updates a pair of groups in a frame of 128 cycles, so one lane updates 256 groups in 128 frames.
-With 32 cycles for the start and the first prologue and 26 for the write-back of the last mode, an update takes 32 + 128 x 128 + 26 = 16,442 cycles.
-Egress then sends GROUPS x 4 = 1,024 beats in about 1,195 cycles, so a symbol's results are out about 17,640 cycles after its end-of-symbol beat, against 19,040 cycles (13.6 us) a symbol.
-The testbench's workload run measures 17,649 cycles (run ``signoff-1`` in the table of runs).
+Releases 1.0 and 1.1 had one lane, because the sign-off was assumed to hold only about 110,000 cells.
+That limit was never measured on this design, so the one-lane choice is reversed (S1 in :doc:`design_review`), and the sign-off's peak memory and time on the two-lane block are recorded in run ``signoff-7``.
+
+A lane updates a pair of groups in a frame of 128 cycles.
+The two lanes take the 128 pairs in turn, 64 each, and lane 1 starts one window of 32 cycles after lane 0.
+With 32 cycles for the start and the first prologue and 26 for the write-back of the last mode, an update takes 32 + 32 + 64 x 128 + 26 = 8,282 cycles.
+Egress then sends GROUPS x 4 = 1,024 beats in about 1,195 cycles, so a symbol's results are out about 9,480 cycles after its end-of-symbol beat, against 19,040 cycles (13.6 us) a symbol.
+The testbench's workload run measures 9,489 cycles (run ``flow-5`` in the table of runs).
 The cycle-level schedule is in :doc:`schedule`, and the effect of egress backpressure on the margin in :doc:`interface`.
 
 Floorplan
 ---------
 
 The block is a rectangle of about 1.8:1 at 62% utilization.
-The twelve 256x128 SRAMs stand in one row along the north edge, and the logic band below it holds ingress at the west end, the lane, and egress with the 256x64 SRAM at the east end.
+The twelve 256x128 SRAMs stand in one row along the north edge, and the logic band below it holds ingress at the west end, lanes 0 and 1 from west to east, and egress with the 256x64 SRAM at the east end.
 The outline, the register columns, the pins, the power grid and the tracks that each vertical cut of the band offers to the rotation buses are derived in :doc:`floorplan`.
 
 Number formats
@@ -499,10 +504,11 @@ The macro's read data is taken into ``rdata`` only in the cycle after a read, as
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in ``rtl/`` since commit bcb5ba7, with ``LANES`` = 1, and the outline with it (:doc:`floorplan`).
-Runs flow-3 and signoff-2 were made on this RTL, and in signoff-2 the testbench covered 99.9% of its lines and 99.5% of its branches.
+For release 2.0 the RTL is frozen as it stands in ``rtl/``, with ``LANES`` = 2, and the outline with it.
+The outline is derived from the two-lane netlist (run ``flow-5``) at 62% utilization and 1.8:1 by the rule in :doc:`floorplan`, which gives a core of 328.374 x 182.520 um and a die of 330.534 x 184.680 um (61,043 um²).
+Every pin moved with the new outline and is frozen again in ``flow/pins_frozen.tcl``, which is generated from the LEF abstract of the first two-lane layout.
 A change to the RTL from here on needs a reason from a report, the design review or a failing test, and the reason is given in its commit.
 
-The RTL changed once after the freeze, for release 1.1.
-The power report of release 1.0 (run release-1.0) put 49 mW into the SRAMs' clock pins, which toggled every cycle while the SRAMs were enabled in 1.1% to 6.8% of them, and showed that below the lane the block gated almost none of its registers.
-The change adds the clock gates of the section above, and changes neither the function at the ports nor the outline.
+Releases 1.0 and 1.1 were frozen at ``LANES`` = 1 (commit bcb5ba7), with a core of 294.948 x 163.890 um.
+Their RTL changed once, for release 1.1, because the power report of release 1.0 (run release-1.0) put 49 mW into the SRAMs' clock pins and showed that below the lane the block gated almost none of its registers.
+That change added the clock gates of the section above, and changed neither the function at the ports nor the outline.

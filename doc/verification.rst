@@ -149,14 +149,14 @@ Runs
 
 Every run releases both resets at their stated levels with both clocks at their periods. In the four-state simulator every run therefore also checks, for L1, that ``in_ready``, ``out_valid`` and ``reg_ack`` are never unknown once reset has acted.
 
-The eight runs together take about 910,000 ``clk`` cycles, about 5 s in Verilator, with one update lane.
+The eight runs together take about 562,000 ``clk`` cycles with two update lanes (about 910,000 with one).
 A run that fails stays in the list, and its miss is kept among the open items of the sign-off, with its reason, until it passes.
 
 Mutation result
 ---------------
 
 The sign-off's mutant check runs all eight runs on mutants of the RTL as synthesis reads it, without the RTL's assertions.
-It passes both draws.
+At two lanes it passes both draws (source checks of run flow-5).
 
 .. list-table::
    :header-rows: 1
@@ -166,42 +166,43 @@ It passes both draws.
      - Required
      - Survivors
    * - all modules
-     - 28 of 30
-     - 26
+     - 28 of 30 (93.3%)
+     - 85%
      - 2
    * - control logic
-     - 18 of 20
-     - 14
-     - 2
+     - 19 of 20 (95%)
+     - 70%
+     - 1
 
-One further mutant of the first draw was proved equivalent and one was set aside by the check's rule for RAM pins, and both were replaced by new draws.
-The check's own proof does not finish on a design of this size, so the four mutants below count as survivors although none of them changes a port.
+In the first draw three further mutants were proved equivalent and two were set aside by the check's rule for RAM pins and scan mode, and all five were replaced by new draws.
+The check's own proof does not finish on a design of this size, so the three mutants below count as survivors.
 
-Each survivor was applied by hand to a copy of the RTL and simulated beside the unchanged design from a start of zeros, under the stimulus of all eight runs.
-Every output was compared at every falling edge of its clock, including ``out_*`` while ``out_valid`` is low.
-For each survivor none of the 913,300 ``clk`` samples and none of the 130,411 ``reg_clk`` samples differed.
-The same comparison with bit 33 of the rsqrt partial product held at 0, a bit that is used, found 600 differing ``clk`` samples in seven of the eight runs.
-No run was added for the survivors, because a run can't tell them from the design.
-They stand as weaknesses of the mutant check, each with the reason below.
+At two lanes the mutant check left three survivors, two in the draw over all modules and one in control logic.
+Each was applied by hand to a copy of the RTL and simulated in the four-state simulator beside the unchanged design, under the stimulus of all eight runs.
+Every output was compared at every falling edge of its clock, including ``out_*`` while ``out_valid`` is low, over 562,374 ``clk`` samples and 80,300 ``reg_clk`` samples.
+The same comparison with bit 33 of the rsqrt partial product held at 0 found 633 differing ``clk`` samples in seven of the eight runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Effect
-     - Reason no port can see it
-   * - ``svd_lane_control``, constant 2 of the slot case read as 0 in the select of ``e_load``
-     - ``vector_e`` is also loaded in slot 2 of every window
-     - ``vector_e`` is read only by UPD_H and DOT_W, in slots 0, 1, 16 and 17. The extra value is overwritten in slot 15, before group B reads it in slot 16, and group A reads only the value loaded in slot 31. The RTL's ``residual_return`` assertion fails on this mutant in every run in both simulators, because the extra load counts as a consumption of r_i, but the mutant check runs without assertions.
-   * - ``svd_rsqrt``, ``t2_high_9[34]`` stuck at 0
-     - bit 34 of the upper partial product M24 · ⌊y1sq / 2^12⌋ of the second Newton-Raphson step is lost
-     - All 12,582,912 values of M24 from 2^22 to 2^24 - 1 were run through steps 1 to 4 of the reciprocal square root in :doc:`specification`, which covers every operand D from 2^12 to 2^32 - 1. y1sq lies in 2,097,088 to 8,382,465 and t2 in 4,191,232 to 4,194,594, which is 1 - 7.3e-4 to 1 + 6.9e-5 in units of 2^22. M24 · y1sq is at most 35,186,801,442,969, and the upper partial product at most 8,590,417,473, just above 2^33. Bit 34 (17,179,869,184) is therefore never set. The lane applies the norm floors before the unit, so no operand below 2^12 reaches it.
-   * - ``svd_symbol_control``, ``upd_written`` loaded in every state instead of at a symbol boundary only
-     - ``upd_written`` follows the written bitmap of the buffer that the update engine points at
-     - Only the update engine reads ``upd_written``, and only while an update runs. The bitmap of the buffer being updated can't change during the update. The buffer is handed over three edges after its end-of-symbol beat, after that beat's written bit is set, and ingress accepts no beat into it until it is freed after the update's last bank write (Ingress in :doc:`interface`). After the update the copies differ, but the next update loads ``upd_written`` at its start, as the design does.
-   * - ``svd_update``, enable of the lane's clock gate stuck at 1
-     - the lane runs slot 0 of window 0 in every cycle while no update runs
-     - The write rotation and the bank requests ignore the lane while no update runs. An update clears the lane's written flags at its start and loads them in slot 24 of its second window, so no write launched before then is issued, and all of those carry modes of a frame that doesn't exist. Every operand of the first frame's own modes is loaded before use (Prologue in :doc:`schedule`). The state that the idle lane leaves therefore reaches no bank and no port, and the gate only saves power.
+     - Reason
+   * - ``svd_lane`` of lane 1, bit 48 of ``accumulator_sigma_a`` stuck at 0 on the hold input of the mode 3 slice
+     - bit 0 of σ of mode 3 of group A is cleared whenever ``sigma_new_load_a`` loads another mode
+     - No port can see it. ``accumulator_sigma_a`` is read only by the S launches, which send bits 63:32 in slot 0 of window 1. Mode 3 is loaded in slot 25 of window 0 and the other modes in slot 25 of windows 1, 2 and 3, so the bit is cleared after the launch has read it and loaded again before the next launch. The lane's windows run in order from the start of every update, and lane 1 begins in window 3, so every launch follows its load within one update. None of the 562,374 ``clk`` and 80,300 ``reg_clk`` samples differed.
+   * - ``svd_write_rotation``, enable of the gate of beat 3 of pair 2 stuck at 1 (G4 in :doc:`design_review`)
+     - bits 127:96 of the U2 and V2 write word load the beat of the lane named by ``pair_take_lane`` in every cycle
+     - No port can see it. The word is used only as write data of U2 and V2, which the macros take in slots 0, 7, 16 and 23 while ``upd_ce`` and ``upd_we`` are set. Beat 3 is taken in slots 31, 6, 15 and 22, in the cycle before each of those writes, and both copies load the same beat at that edge. The engine's ``write_beats`` assertion, which holds in every run, fails on any write without that take. The extra loads change the word only in cycles in which no write reads it. None of the 562,374 ``clk`` and 80,300 ``reg_clk`` samples differed.
+   * - ``svd_rsqrt`` of lane 1, bit 12 of ``16 << scale_12`` stuck at 0
+     - for an operand from 2^28 to 2^30 - 1, g18 is truncated from g24 instead of rounded, and is 1 low when bit 4 of g24 is set
+     - The ports can see it. g18 of n scales h' into u', and n reaches 2^28 only when the norm of h' reaches 16, as with σ near full scale and a small training vector. None of the eight runs does this in lane 1, so none of their 562,374 ``clk`` samples differed. Four groups with y = 0.95 + 0.95j and x = 0.04 + 0.04j on every component at STEP = 1 show it in the third symbol, as u of mode 0 of groups 2 and 3 (2 of 48 beats), and a run with that input would fail. The unit test of the reciprocal square root fails on it in 199 of 4,388 vectors. The update engine's testbench now updates group 66, which is in lane 1 at two and four lanes, with σ = 15.9 and x = 0.02 + 0.02j at step 1, and fails on it with four bank mismatches at two and at four lanes.
+
+The reciprocal square root survivor stays a weakness of the block testbench, whose cases are locked: none of its runs drives a norm of h' to 16 in lane 1.
+The unit testbenches catch it, but the mutant check runs only the block testbench.
+
+The one-lane releases drew four other survivors (the ``e_load`` slot select of lane control, bit 34 of the rsqrt partial product ``t2_high_9``, the ``upd_written`` load of symbol control and the lane gate's enable).
+Each was shown at one lane, by the same comparison and by analysis, to reach no port. They were not drawn at two lanes and were not analysed again.
 
 Weaknesses of the testbench after clock gating
 ----------------------------------------------
@@ -212,6 +213,5 @@ Such a fault can now pass every run, and a mutant of this kind would survive (G3
 The read word is taken only into ``rdata``, in the cycle after the read, and nothing else reads the macro's output.
 The testbench is locked, so no run was added for it.
 
-The mutant check of release 1.1 (run signoff-6) drew a new survivor in control logic: the enable of the gate of beat 3 of pair 2 of the write rotation held at 1, so that beat's register loads in every cycle.
-Like the lane's gate held open, it is a power-saving enable, and no analysis or run was made to show whether a port can see it (G4 in :doc:`design_review`).
-The survivor of ``upd_written`` in symbol control was not drawn again, since that load is now the gate's enable.
+The mutant check of release 1.1 (run signoff-6) drew a survivor in control logic: the enable of the gate of beat 3 of pair 2 of the write rotation held at 1, so that beat's register loads in every cycle.
+The two-lane draw drew it again, and the table above shows why no port can see it (G4 in :doc:`design_review`).

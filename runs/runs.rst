@@ -180,7 +180,7 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - :doc:`ci-1`
    * - release-1.0
-     - e1fed22 (tag v1.0), clean clone, layout of flow-4
+     - e1fed22, clean clone, layout of flow-4
      - ``make signoff`` with the release bars, then ``make handoff``
      - +10.2
      - 0
@@ -250,7 +250,7 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - :doc:`drc-2`
    * - release-1.1
-     - d944e79 (tag v1.1), clean clone
+     - d944e79, clean clone
      - ``make signoff`` with the release bars, then ``make handoff``
      - +11.7
      - 0
@@ -259,6 +259,26 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 30,556 (63%)
      - :doc:`release-1.1`
+   * - flow-5
+     - ab5cfcf with release 1.1's M9 straps
+     - first layout at two lanes, final layout and GDS
+     - +13.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,620 (63%)
+     - :doc:`flow-5`
+   * - flow-6
+     - ab5cfcf
+     - final layout and GDS with wider M9 straps
+     - +13.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,620 (63%)
+     - :doc:`flow-6`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
