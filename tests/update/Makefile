@@ -1,6 +1,6 @@
 # Update engine testbench, run in the simulator and in Verilator.
-#   make -C tests/update          vectors, then both simulators at four lanes
-#   make -C tests/update lanes    the simulator at two and three lanes as well
+#   make -C tests/update          vectors, the simulator at one to four lanes and Verilator at four
+#   make -C tests/update lanes    the simulator at one, two and three lanes
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/update
@@ -13,7 +13,7 @@ FILES := tests/update/files.f
 include $(ROOT)/tools/tools.mk
 
 .PHONY: all vectors sim verilator lanes
-all: sim verilator
+all: sim lanes verilator
 
 vectors:
 	$(PYTHON) $(ROOT)/tests/update/generate.py --out $(CASES) --seed $(SEED)
