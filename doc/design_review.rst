@@ -302,9 +302,9 @@ The figures of the failing cases are the review's estimates, and the last column
      - The chains share the edge on both sides of the keep-out evenly, clear of the clock, reset and scan enable pins.
      - ``make pin-table`` on the release 2.0 abstract, and the floorplan check's scan and pin rules (run flow-5)
    * - T10
-     - The count of 33 rotation wires for each further lane leaves out each lane's own enables, so the busiest cut carries 384 to 396 wires, 8% of the tracks.
+     - The count of 33 rotation wires for each further lane leaves out each lane's own enables, so the busiest cut carries 384 to 396 wires, 6 to 8% of the tracks.
      - minor
-     - None needed at 8%. The placed cut counts are recorded.
+     - None needed at that share. The cut counts at placement and global route are recorded.
      - cut counts at placement and global route (run flow-5)
    * - T11
      - The plan gives about 8,260 cycles for the two-lane update, and the schedule's derivation gives 8,282.

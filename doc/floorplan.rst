@@ -4,9 +4,9 @@ Floorplan
 The block is a rectangle of about 1.8:1 with the thirteen SRAMs and the logic arranged along the data flow.
 Twelve 256x128 SRAMs stand upright in one row along the north edge, in mirrored pairs that face shared channels.
 The logic band below the row holds ingress at the west end, the update lanes from west to east, and egress with the 256x64 SRAM at the east end.
-This design has one lane (``LANES`` = 1), which takes the whole band between ingress and egress.
+This design has two lanes (``LANES`` = 2), lane 0 at the west and lane 1 at the east, which share the band between ingress and egress equally.
 Ingress pins are on the west edge, egress pins on the east, register-port pins on the north, and clock, reset and test pins on the south.
-A keep-out for the chip's process and voltage monitor sits in the middle of the south edge, under the middle of the lane.
+A keep-out for the chip's process and voltage monitor sits in the middle of the south edge, under the seam of the two lanes, where it covers about 10 um of lane 0 and 30 um of lane 1.
 
 The floorplan is built by ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, the register columns by ``flow/columns.tcl``, and every size below is set in ``flow/settings.tcl`` under the stage that uses it.
 The scripts find the macros, registers and ports by their instance and port names, so the numbers in this page follow from the netlist and the settings and are never typed into the scripts.
@@ -21,31 +21,34 @@ Until RTL freeze the outline follows the synthesized netlist.
 Its cell area is raised by 12% for repair buffers and the clock tree, the growth of every flip-flop into its scan twin is added exactly, and the macros are added.
 At RTL freeze the core width and height are written into the settings, and the outline no longer moves.
 The die is the core with a margin of 1.08 um (four rows) on every side.
-The outline below was derived from the netlist of run flow-2, whose synthesis gave 72,033 cells with the thirteen SRAMs, and was frozen with the RTL: its core of 294.948 x 163.890 um stands in ``flow/settings.tcl``, and later netlists no longer move it.
 
-.. list-table:: Outline of run flow-2
+The outline below was derived from the two-lane netlist of run flow-5, whose synthesis gave 115,071 cells with the thirteen SRAMs, and was frozen with the two-lane RTL.
+Its core of 328.374 x 182.520 um stands in ``flow/settings.tcl``, and later netlists no longer move it.
+Releases 1.0 and 1.1 had one lane and a core of 294.948 x 163.890 um, which the same rule gave for the netlist of run flow-2 and which two lanes would have filled to 77%.
+
+.. list-table:: Outline of run flow-5
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Standard cells as synthesized
-     - 10,188 um²
+     - 16,239 um²
    * - Allowance for repair and the clock tree, 12%
-     - 1,223 um²
-   * - Growth of the 13,606 flip-flops into scan twins
-     - 992 um²
+     - 1,949 um²
+   * - Growth of the 19,004 flip-flops into scan twins
+     - 1,385 um²
    * - Twelve 256x128 SRAMs, 16.72 x 84 um
      - 16,854 um²
    * - One 256x64 SRAM, 16.72 x 42 um
      - 702 um²
    * - Core at 62%
-     - 48,320 um²
+     - 59,886 um²
    * - Core, 1.8:1, on the site and row grid
-     - 294.95 x 163.89 um (48,339 um²)
+     - 328.37 x 182.52 um (59,935 um²)
    * - Die
-     - 297.11 x 166.05 um
+     - 330.53 x 184.68 um (61,043 um²)
 
-The placement of run flow-2 gives a design area of 29,291 um², 61% of the core, before the clock tree is built.
+The placement of run flow-6 gives a design area of 35,752 um², 60% of the core, before the clock tree is built.
 
 The core width never falls below the SRAM row with its narrowest channels, 12 x 16.72 + 6 x 10 = 260.64 um.
 A netlist too small for that width gets a core of the row's width and a correspondingly lower height.
@@ -90,19 +93,21 @@ Its bottom edge lies on a multiple of 2.16 um, which is both a row boundary (0.2
 
 The macros' pins are all on their left edge in M4.
 Mirroring the west macro of each pair turns its pins east, so both macros of a pair face one channel, and the backs of neighbouring pairs abut.
-The channel width is the core width left by the twelve macros, divided by six, held between 10 and 14 um and put on the site grid.
-In run flow-2 the core leaves 15.72 um for each channel, so the channels are held at 14 um.
-The row is 200.64 + 84 = 284.64 um long, its bottom edge is at y = 79.92 um, and 10.31 um of core remain east of V3 for egress logic.
+The channel width is the core width left by the twelve macros, divided by six, held between 10 and 22 um and put on the site grid.
+The upper limit was 14 um at one lane and was raised so that the row spans the two-lane core.
+In run flow-6 the core leaves 21.29 um for each channel, which the site grid brings to 21.276 um.
+The row is 200.64 + 127.66 = 328.30 um long, its bottom edge is at y = 99.36 um, and V3 ends 0.08 um short of the core's east edge.
 The channels must also leave room for the hold buffers of the macro inputs.
 
 Every row in a channel must carry a tap, because no cell may lie more than 30 um from a tap along either of its wells.
 The floorplan script checks each channel row after the tap step and inserts a tap at its west end where none is found, and the floorplan check counts the taps row by row.
+In channels as wide as those of run flow-6 the tap step reaches every row, and the script added no tap.
 
 Logic band
 ----------
 
 The band runs under the SRAM row across the whole core, from the south edge of the core to the bottom of the row, and its placement rows stop 1.08 um short of the macros.
-In run flow-2 it is 294.95 um wide and 78.84 um high.
+In run flow-6 it is 328.37 um wide and 98.28 um high.
 It is divided into slices from west to east.
 
 .. list-table::
@@ -110,21 +115,25 @@ It is divided into slices from west to east.
 
    * - Slice
      - Width
-     - Run flow-2, x from the core's west edge
+     - Run flow-6, x from the core's west edge
    * - Ingress, with the observation buffers' write port
      - 16 um
      - 0 to 16.00 um
-   * - One slice for each lane of the netlist, lane 0 at the west
-     - the rest, (core width - 52 um) / ``LANES`` each
-     - 16.00 to 258.95 um, one lane of 242.95 um
+   * - Lane 0
+     - (core width - 52 um) / ``LANES``
+     - 16.00 to 154.19 um
+   * - Lane 1
+     - (core width - 52 um) / ``LANES``
+     - 154.19 to 292.37 um
    * - Egress, with S
      - 36 um
-     - 258.95 to 294.95 um
+     - 292.37 to 328.37 um
 
 The column script counts the lanes from the register names in the netlist, so the slices follow ``LANES`` without a change to the scripts or the settings.
 
 S stands in the egress slice against the east edge of the core, unmirrored so that its pins face west towards egress and the lanes.
 Its top lies 2.16 um or more below the SRAM row, on the same 2.16 um grid as the row.
+In run flow-6 it spans x = 312.71 to 329.43 um and y = 54.00 to 96.00 um, 3.36 um below the row.
 The read and write rotation registers run along the top of the band, under the U and V pairs, in the placer's hands.
 
 Register columns
@@ -143,23 +152,41 @@ A column that would cover a tap is moved east, one site at a time, until it is c
 
 Columns end 8.1 um below the top of the band, which is left to the rotation registers.
 They start on the first row of the core, except in a slice that the keep-out reaches, where they start on the first row at least 2.7 um above it.
-With one lane the slice spans the keep-out, so every column starts above it.
+The keep-out reaches both slices, so every column of both lanes starts above it.
+Each lane's columns stay evenly spread across its slice, and eight of them stand over the keep-out, the last two of lane 0 and the first six of lane 1.
 
-In run flow-2 the columns have 144 rows, from y = 32.94 um to 71.82 um.
-The lane's widest buses are 144 bits, so every bus fits one column at a pitch of one row, 38.88 um high.
-Its 26 buses give 26 columns, one every 9.34 um from x = 21.06 um to 254.66 um, and the script places 2,399 registers.
-No row is spare, so a band one row lower would split every bus wider than 72 bits over two columns.
+In run flow-6 the columns have 216 rows, from y = 32.94 um to 91.26 um.
+The widest buses are 144 bits, so every bus fits one column at a pitch of one row, 38.88 um high, and the top 72 rows of each column are left to the placer.
+A band up to 72 rows lower would still hold every bus in one column.
+The script places 4,798 registers, 2,399 in each lane, in 52 buses of one column each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Columns
+     - Pitch
+     - x of the columns, run flow-6
+   * - 0
+     - 26
+     - 5.31 um
+     - 19.06 to 151.90 um
+   * - 1
+     - 26
+     - 5.31 um
+     - 157.25 to 290.09 um
 
 The column plan, one line per register with its lane, bus, bit, column and site, is written next to the placed database.
 
 Keep-out
 --------
 
-The keep-out is 40 x 30 um, centered on the south edge of the die (x = 128.55 to 168.55 um in run flow-2).
+The keep-out is 40 x 30 um, centered on the south edge of the die (x = 145.27 to 185.27 um in run flow-6).
 It is a hard placement blockage and a routing blockage on M1, M2 and M3.
 Rows that cross it are split at its edges, so that no cell can be placed in it and the M1 and M2 rails stop at its edges.
 The rails on each side end in tap cells.
 Straps on M5 and above pass over it.
+The seam of the lanes lies at x = 155.27 um, 10 um west of the die's center, because the egress slice is 20 um wider than the ingress slice.
 
 Pins
 ----
@@ -188,19 +215,24 @@ Pins
      - south
      - M5
 
+Every pin moved with the two-lane outline.
+The pins are frozen where the first layout in that outline (run flow-5) placed them, from that layout's abstract, so that later netlists keep the abstract.
+The rules below placed them, and they apply again only if the frozen positions are cleared.
+
 Where a macro stands within 10 um of the west or east edge, that stretch of the edge takes no pins, because the macro blocks M4 there.
-This closes the west edge beside RX0 and the east edge beside S, so ingress pins lie along the band and egress pins lie above and below S.
-In run flow-2 the west edge is closed above y = 78.84 um, and the 203 ingress pins lie two M4 tracks apart, the least pitch, between y = 59.44 and 78.83 um.
-The east edge is closed from y = 33.48 to 77.64 um beside S.
-North pins above the SRAM row reach the band on M5 to M7, which the SRAMs leave free.
+This closes the west edge beside RX0 and the east edge beside S and beside V3.
+In run flow-5 the west edge is closed above y = 98.28 um, and the 203 ingress pins lie two M4 tracks apart, the least pitch, between y = 78.83 and 98.22 um.
+The east edge is closed from y = 52.92 to 97.08 um beside S and above y = 98.28 um beside V3.
+Of the egress pins, 272 lie below S, between y = 26.89 and 52.91 um, and 12 lie between S and V3.
+North pins reach the band on M5 to M7, which the SRAMs leave free, and in run flow-5 they stand over the channel of pair 0, between x = 128.08 and 144.68 um.
 Within its edge a pin is placed for the shortest wires to its logic, and pins are at least two tracks apart.
 
 The south pins are placed in order.
 ``clk`` stands 3 um west of the keep-out, and ``scan_en`` and ``rst_n`` 3 and 4 um east of it.
-The core width is cut into fifteen equal parts, numbered from 0 at the west, and the pins of scan chains 0 to 14 stand under the middle of the part of the same number.
-A pair that would fall within 3 um of the keep-out moves to 5 um outside it, on the side of the die's center where it lies.
-The pins of chain 15 stand 6 um from the east end.
-In run flow-2 chain 6 moves west of the keep-out, and chains 7 and 8 both move east of it, where their pins interleave one track apart.
+The scan chains share two stretches of the edge, from 2 um inside the core's west end to 6 um short of the keep-out, and from 7 um east of the keep-out to 9 um short of the core's east end.
+Both stretches together are cut into fifteen equal parts, numbered from 0 at the west, and the pins of scan chains 0 to 14 stand under the middle of the part of the same number, ``scan_in`` 0.5 um west of it and ``scan_out`` 0.5 um east.
+The pins of chain 15 stand 6 um from the core's east end.
+In run flow-5 the parts are 17.62 um long, chains 0 to 7 lie west of the keep-out between x = 11.4 and 135.8 um, and chains 8 to 14 lie east of it between x = 205.4 and 312.2 um.
 
 Power grid
 ----------
@@ -240,15 +272,14 @@ The block's supply pins are its M9 straps, and M8 and M9 carry nothing but suppl
      - 6.25 um
      - whole core
    * - M9
-     - three of 1.6 um, 5 um apart
+     - three of 2.8 um, 6 um apart
      - 50 um
      - under each bump column
 
 The M5 pitch over the band leaves a strap of each rail in every channel row, so the channel rails are fed.
-The first grid had M5 at 5.4 um, M6 at 10.8 um and M8 of 1.6 um at 25 um.
-On the routed layout of run flow-2 it dropped 3.46% on VDD and 3.06% on VSS in the sign-off analysis, and 6.8% and 5.4% in the project's own analysis at its 70 mW of logic.
-The drop was highest under dense registers and clock buffers in the channels and at the south edge, and it fell most when the M5 and M6 straps were made denser, with the rails' path to an M5 strap halved.
-The M5 and M6 straps now take 9% and 11% of their layers' tracks, where global routing used 13% of M5 and 27% of M6.
+In release 1 the first grid had M5 at 5.4 um, M6 at 10.8 um and M8 of 1.6 um at 25 um.
+It dropped 6.8% on VDD and 5.4% on VSS at 70 mW of logic (run flow-2), most under dense registers and clock buffers, so the M5 and M6 straps were made twice as dense and M8 four times as dense.
+The M5 and M6 straps take 9% and 11% of their layers' tracks, where the global route of run flow-6 uses 13% of M5 and 28% of M6.
 M8 carries no signals, so it is made as dense as its vias allow.
 The vias from M6 to M7 have their cuts 0.078 um apart, those from M7 to M8 0.08 um and those from M8 to M9 0.114 um, because the default via arrays break the cut spacing rules of V6 and V8.
 
@@ -258,57 +289,133 @@ Columns 25 um apart alternate between VDD and VSS and are centered on the die, a
 Each M9 column holds three straps of its rail within the pad, so the whole pad feeds them.
 For the drop analysis each pad is a set of feed points, five along each of its three straps, 3 um apart, so that the rail is fed over the pad's footprint rather than at one point.
 The power grid stage writes these points, one line per point with its rail, layer and position.
-In run flow-2 the die takes twelve columns from x = 11.05 um and seven rows from y = 8.03 um, 24 VDD and 18 VSS pads.
+In run flow-6 the die takes thirteen columns from x = 15.27 um and seven rows from y = 17.34 um, 28 VDD and 18 VSS pads.
 
-The budget is 4 mW for each 256x128 SRAM and 2 mW for the 256x64, 50 mW in all, and about 50 to 70 mW of logic, 2.1 to 2.5 W/mm² over the core of run flow-2.
+The taller two-lane die puts the lowest VSS pads at y = 42.34 um, against 33 um in release 1, and the current of the south strip climbs about 40 um along the M9 straps to reach them.
+For this the M9 straps were widened from three of 1.6 um, 5 um apart, to three of 2.8 um, 6 um apart, which fill the pad best.
+Wider or more straps kept fewer in the trials of run flow-6, because the grid tool drops a strap that stands closer than about 3 um to its neighbour.
+The project's drop check on the routed layout gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M9 straps under each pad
+     - Logic
+     - VDD drop
+     - VSS drop
+   * - flow-5
+     - three of 1.6 um
+     - 70 mW
+     - 1.22%
+     - 1.86%
+   * - flow-5
+     - three of 1.6 um
+     - 112 mW
+     - 1.95%
+     - 2.97%
+   * - flow-6
+     - three of 2.8 um
+     - 112 mW
+     - 1.85%
+     - 2.40%
+
+In run flow-6 the worst VSS point lies at the south edge at (297.7, 2.2) um, and the worst VDD point at (294.0, 2.4) um.
+
+The budget is 4 mW for each 256x128 SRAM and 2 mW for the 256x64, 50 mW in all.
+The drop check costs the logic at 112 mW, the 70 mW of the one-lane block scaled by cell area to two lanes, and shares it among the cells by their vectorless power.
+With the SRAMs that is 162 mW, 2.7 W/mm² over the core.
 The specification's limit on the static drop is 3% of the supply on each rail.
 
 Tracks across the band
 ----------------------
 
 The horizontal wires of the band run on M2, M4 and M6.
-Words cross the rotations between the macros' registers and the lane in four 32-bit beats, so the rotation buses are 348 wires at one lane, and each further lane adds 33 (Wires across the band in :doc:`schedule`).
-The rest of the wires that cross a cut are the lane's own, between its register columns and its arithmetic units, which spread over the whole slice.
+Words cross the rotations between the macros' registers and the lanes in four 32-bit beats.
+The rotation buses and bank requests are 348 wires for one lane, and each further lane adds its own write bus of 33, so they are 381 wires at two lanes (Wires across the band in :doc:`schedule`).
+Each lane's own enables, which that count leaves out, bring the most at any cut to 384 to 396 wires (T10 in :doc:`design_review`).
+The rest of the wires that cross a cut are the lanes' own, between their register columns and their arithmetic units, which spread over each slice.
 
-After placement the flow routes the design globally and counts, at the edges and the middle of each lane's slice, the wires that cross the cut on M2, M4 and M6 against the tracks of those layers in the band.
-The track count is the same at every cut.
+After placement, and again after global routing, the flow counts the route guides that cross vertical cuts of the band on M2, M4 and M6 against the tracks of those layers in the band.
+The cuts stand at the west edge, the middle and the east edge of each lane's slice, so the middle one of the five is the seam.
+The flow also counts the guides that cross the keep-out's north edge on M3, M5 and M7 within the keep-out's width.
+Each cut is moved to the nearest gcell edge, and the track count is the same at every vertical cut.
 
-.. list-table:: Wires across the band, placement of run flow-2 (band 78.84 um high)
+.. list-table:: Tracks at a vertical cut, run flow-6 (band 98.28 um high)
    :header-rows: 1
 
    * - Layer
      - Track pitch
      - Tracks
-     - Wires at x = 138.51 um
+     - Wires at x = 86.07 um after placement
      - Use
    * - M2
      - seven in each 0.27 um row
-     - 2,044
-     - 509
-     - 24.9%
+     - 2,548
+     - 666
+     - 26.1%
    * - M4
      - 0.048 um
-     - 1,642
-     - 883
-     - 53.8%
+     - 2,047
+     - 979
+     - 47.8%
    * - M6
      - 0.064 um
-     - 1,232
-     - 615
-     - 49.9%
+     - 1,536
+     - 608
+     - 39.6%
    * - All three
      -
-     - 4,918
-     - 2,007
-     - 40.8%
+     - 6,131
+     - 2,253
+     - 36.7%
 
-The busiest cut is the middle of the lane's slice, at x = 138.51 um.
-The cuts at its west and east edges, x = 17.10 and 259.92 um, carry 144 and 619 wires (2.9% and 12.6%).
-The rotation buses are at most 348 of the 2,007 wires at the busiest cut, 7% of its tracks.
+.. list-table:: Wires across the cuts, run flow-6
+   :header-rows: 1
+
+   * - Cut
+     - Position
+     - Tracks
+     - After placement
+     - After global routing
+   * - west edge of lane 0
+     - x = 17.10 um
+     - 6,131
+     - 511 (8.3%)
+     - 545 (8.9%)
+   * - middle of lane 0
+     - x = 86.07 um
+     - 6,131
+     - 2,253 (36.7%)
+     - 2,183 (35.6%)
+   * - seam
+     - x = 155.04 um
+     - 6,131
+     - 686 (11.2%)
+     - 710 (11.6%)
+   * - middle of lane 1
+     - x = 224.58 um
+     - 6,131
+     - 2,108 (34.4%)
+     - 2,084 (34.0%)
+   * - east edge of lane 1
+     - x = 293.55 um
+     - 6,131
+     - 1,134 (18.5%)
+     - 1,159 (18.9%)
+   * - keep-out's north edge, M3, M5 and M7
+     - y = 30.21 um
+     - 2,570
+     - 38 (1.5%)
+     - 50 (1.9%)
+
+The busiest cut is the middle of lane 0, and the rotation buses are at most 396 of its 2,253 wires after placement, 6.5% of its tracks.
 The count includes tracks that can't be used.
-The middle cut runs through the keep-out, whose M2 blockage takes about 750 of the 2,044 M2 tracks there, so the cut uses 48% of the tracks left.
-The M6 straps covered about 90 tracks in run flow-2 and about 180 at the pitch of run flow-3, and one M2 track of every row lies on the supply rail.
-The global route of the same placement ends without overflow, and its tightest area lies over the keep-out at (159.6, 21.7) um, at 119% of what detailed routing can fill.
+The seam runs through the keep-out, whose M2 blockage takes about 750 of the 2,548 M2 tracks there.
+The 37 M6 straps of the band cover about 170 M6 tracks, and one M2 track of every row lies on the supply rail.
+Across the keep-out's north edge the two M3 guides lie in the gcell row that the edge cuts, and no M3 wire enters the keep-out.
+The global route of run flow-6 ends with no gcell edge short of tracks, and 485 edges dip into the reserve of the layer adjustments.
+Its tightest area lies at the pins of V1 just above the band, at (202.9, 100.3) um, where the demand is 120% of what detailed routing can carry, and detailed routing ends without a violation.
 
 Scan chains
 -----------
@@ -318,7 +425,7 @@ The twins have an inverting output only, so a chain inverts the data at every st
 After the first global placement the flip-flops are stitched into 16 chains by location.
 Chain 15 holds the flip-flops clocked by ``reg_clk``.
 The others are sorted from west to east and cut into 15 strips of equal count, chains 0 to 14 in order, whose lengths differ by one at most.
-In run flow-2 chains 0 to 14 hold 897 or 898 flip-flops and chain 15 holds 138.
+In run flow-5 chains 0 to 14 hold 1,257 or 1,258 flip-flops and chain 15 holds 138.
 Each chain runs north up the west half of its strip and back south down the east half, so that it starts and ends near its pins.
 A chain never ends on the first stage of a synchronizer, whose capture is asynchronous, so the last flip-flop of the chain that is no such stage is moved to its end.
 ``scan_en`` gets its buffer tree in the design repair after placement.
@@ -340,7 +447,7 @@ Checks
    * - pin sides
      - every signal pin lies on the edge that its name calls for, no west or east pin lies beside a macro, and no south pin lies in the keep-out's span
    * - macros
-     - the row macros share one row at the north edge, in order, with each pair mirrored towards a channel of 10 to 14 um and the pairs abutting, S unmirrored at the east end of the band, and every macro fixed
+     - the row macros share one row at the north edge, in order, with each pair mirrored towards a channel of 10 to 22 um and the pairs abutting, S unmirrored at the east end of the band, and every macro fixed
    * - taps
      - every row in every channel holds a tap, and no part of any row lies more than 30 um from a tap along either of its wells
    * - routing layers
@@ -349,3 +456,5 @@ Checks
      - every register of the plan is fixed on its planned site and orientation inside its lane's slice, bits follow in order north and then east, and no register that the names select is left out of the plan
    * - scan chains
      - 16 chains run from ``scan_in[N]`` to ``scan_out[N]`` through every scan flip-flop once, chains 0 to 14 differ by one at most, and none ends on a synchronizer's first stage
+   * - output nets
+     - on a routed DEF only, every output port is alone on its net with one driver
