@@ -236,8 +236,8 @@ Timing figures of the review come from the release 1.0 layout and from trials th
    * - G5
      - The timing models of release 1.1 read the hold of ``in_data[93]`` and ``in_data[94]`` 5.3 ps (SS) and 5.4 ps (FF) better than the netlist, beyond the 5 ps of hold margin that the integration notes asked of the top for release 1.0. A top that kept only 5 ps could pass a hold miss of up to 0.4 ps there.
      - minor
-     - The integration notes now ask for 6 ps of hold margin at the ingress inputs when they are timed through a model.
-     - ``make handoff-model`` on the views of release 1.1, run handoff-3
+     - The integration notes now ask for 6 ps of hold margin at the ingress inputs when they are timed through a model, and 7 ps from release 2.0, whose models read ``in_data[90]`` 6.7 ps optimistic at SS.
+     - ``make handoff-model`` on the views of release 1.1 and 2.0, runs handoff-3 and handoff-4
 
 
 Two lanes of release 2.0

@@ -2,6 +2,8 @@ Integration notes
 =================
 
 ``iolite_svd`` is delivered as a flat ASAP7 hard macro with its views, for the baseband top of the tri-band chip, which carries three copies, one per radio.
+Release 2.0 has two update lanes (``LANES`` = 2) in a die of 330.534 x 184.680 um, against one lane in a die of 297.108 x 166.050 um in releases 1.0 and 1.1.
+The figures on this page are those of release 2.0 unless a release 1 run is named.
 
 Views
 -----
@@ -14,7 +16,7 @@ Views
      - File
    * - GDS
      - ``make handoff``
-     - ``build/handoff/iolite_svd.gds``
+     - ``build/iolite_svd/handoff/iolite_svd.gds``
    * - LEF abstract
      - ``make handoff``, committed by ``make release``
      - ``release/iolite_svd.lef``
@@ -23,20 +25,21 @@ Views
      - ``release/iolite_svd_ss.lib``, ``iolite_svd_ff.lib``
    * - Netlist
      - ``make handoff``
-     - ``build/handoff/iolite_svd.v``
+     - ``build/iolite_svd/handoff/iolite_svd.v``
    * - Parasitics
      - ``make handoff``
-     - ``build/handoff/iolite_svd.spef``
+     - ``build/iolite_svd/handoff/iolite_svd.spef``
    * - Constraints by mode and corner
      - ``make handoff``
-     - ``build/handoff/func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
+     - ``build/iolite_svd/handoff/func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
    * - Placement script and its database
      - ``make handoff``
-     - ``build/handoff/columns.tcl``, ``iolite_svd_pdn.def``
+     - ``build/iolite_svd/handoff/columns.tcl``, ``iolite_svd_pdn.def``
 
-The views come from the database of the ECO stage, the last of the flow, and the files in ``build/handoff`` are written again by every ``make handoff``.
+The views come from the database of the ECO stage, the last of the flow, and the files in ``build/iolite_svd/handoff`` are written again by every ``make handoff``.
 The three views in ``release/`` are generated files, each opening with the command that made it.
 The sign-off compares them with the ones just built in every whole run, so the committed copies are those of the signed-off layout.
+The views of release 2.0 were written by ``make signoff`` in run signoff-7 from the ECO database of run flow-6 (``eco.def`` sha256 3277ae02), and that run's rebuilt check found the committed LEF and models equal to them.
 
 Every output port is driven by a buffer or an inverter that drives nothing else.
 The top's load on an output therefore changes no path inside the block, and the timing models need no assumption about other sinks of a port's net.
@@ -49,7 +52,7 @@ Every signal pin is a 0.024 um wide rectangle on the edge of the die, on M4 alon
 Positions along an edge are measured from the die's south-west corner, and the pitch is the spacing between neighbouring pins of one interface.
 ``make pin-table`` prints the table from the LEF abstract, and ``make check-abstract`` holds the abstract to the routed layout.
 
-.. list-table:: Pins of the abstract by interface, runs release-1.0 and release-1.1 (the same abstract)
+.. list-table:: Pins of the release 2.0 abstract by interface, run handoff-4
    :header-rows: 1
 
    * - Interface
@@ -61,43 +64,49 @@ Positions along an edge are measured from the die's south-west corner, and the p
    * - ingress
      - west
      - M4
-     - 59.436 to 78.828
+     - 78.828 to 98.220
      - 0.096
      - 203
    * - egress
      - east
      - M4
-     - 24.876 to 119.244
-     - 0.096 (237 of 283 gaps), 0.096 to 44.256
+     - 26.892 to 98.220
+     - 0.096 (282 of 283 gaps), 0.096 to 44.256
      - 284
    * - register port
      - north
      - M5
-     - 160.524 to 172.044
-     - 0.096 (65 of 82 gaps), 0.096 to 0.672
+     - 128.076 to 144.684
+     - 0.096 (49 of 82 gaps), 0.096 to 1.632
      - 83
    * - clocks and resets
      - north
      - M5
-     - 166.476 to 169.356
-     - 2.880
+     - 134.412 to 137.388
+     - 2.976
      - 2
    * - clocks and resets
      - south
      - M5
-     - 125.532 to 172.572
-     - 47.040
+     - 142.284 to 189.276
+     - 46.992
      - 2
    * - scan
      - south
      - M5
-     - 10.428 to 290.508
-     - 1.008 (11 of 32 gaps), 0.048 to 47.520
+     - 11.388 to 323.964
+     - 1.008 (14 of 32 gaps), 0.960 to 52.512
      - 33
 
-The scan pins are spread along the south edge beside the chains that they serve, so their spacing varies.
-``scan_in[7]`` and ``scan_in[8]`` stand on neighbouring M5 tracks, 0.048 um apart, and so do ``scan_out[7]`` and ``scan_out[8]``, just east of the keep-out.
-The top must reach these four pins straight from the south, on their own tracks.
+The abstract of release 2.0 is not that of release 1.0 and 1.1.
+The die is larger and every pin moved with it, so the top must read the new LEF and place its three copies again.
+The pins are frozen where the first two-lane layout placed them (Pins in :doc:`floorplan`), so later layouts of release 2.0 keep this abstract.
+The egress pins leave one gap of 44.256 um, beside the S macro, which blocks M4 on that stretch of the east edge.
+
+The scan pins stand in fifteen equal parts of the south edge, chains 0 to 7 west of the keep-out and chains 8 to 14 east of it, with chain 15 near the east corner.
+The ``scan_in`` and ``scan_out`` pins of a chain stand 1.008 um apart (0.960 um for chains 3 and 12), and neighbouring chains about 16.6 um apart.
+In release 1 the pins of chains 7 and 8 stood on neighbouring M5 tracks, 0.048 um apart.
+In release 2.0 chain 7 lies west of the keep-out at x = 134.748 and 135.756 um and chain 8 east of it at x = 205.404 and 206.412 um, so no south pin needs a straight approach from the south any more.
 
 Constraints
 -----------
@@ -110,37 +119,43 @@ The arrival differs by corner, so there is one file for each mode and corner, an
 Each port delay counts from the clock edge at the clock port.
 It is the flow's budget plus the propagated clock arrival at the register that the flow measures its budgets from, the register nearest the mean.
 An input takes the late arrival for setup and the early arrival for hold, and an output the early arrival for setup and the late arrival for hold, subtracted, because these are the arrivals with which the flow times its ports.
-The ingress inputs at SS, for example, get ``-max 618.060`` and ``-min 251.982``, and the egress outputs ``-max 108.018`` and ``-min -298.060`` (run handoff-2).
+The ingress inputs at SS, for example, get ``-max 647.063`` and ``-min 276.073``, and the egress outputs ``-max 83.927`` and ``-min -327.063`` (run handoff-4).
 
-.. list-table:: Clock arrival at the reference registers (ps), run handoff-2
+.. list-table:: Clock arrival at the reference registers (ps), runs handoff-4 and handoff-2
    :header-rows: 1
 
    * - Clock
      - Corner
      - Early
      - Late
+     - Release 1.0, early and late
    * - ``clk``
      - SS
-     - 251.982
-     - 298.060
+     - 276.073
+     - 327.063
+     - 251.982, 298.060
    * - ``clk``
      - FF
-     - 156.484
-     - 180.469
+     - 173.908
+     - 203.808
+     - 156.484, 180.469
    * - ``reg_clk``
      - SS
-     - 76.010
-     - 90.090
+     - 67.880
+     - 81.034
+     - 76.010, 90.090
    * - ``reg_clk``
      - FF
-     - 43.460
-     - 50.819
+     - 40.122
+     - 47.047
+     - 43.460, 50.819
 
+The ``clk`` tree now reaches 18,866 registers against 13,468, and its arrival at the reference register rose by 24 to 29 ps at SS and 17 to 23 ps at FF.
 The inputs then time exactly as in the flow.
 At an output the flow also credits the part of the tree that the launching register shares with the reference register, which a number cannot carry.
-The hand-off constraints therefore read output slack lower than the flow by that credit, 13.0 ps at SS and 7.3 ps at FF on the ``clk`` outputs, and up to 26.4 ps on the scan outputs at SS (run handoff-2).
+The hand-off constraints therefore read output slack lower than the flow by that credit, 12.3 ps at SS and 6.9 ps at FF on the ``clk`` outputs, 8.2 and 3.9 ps on the register port outputs, and up to 32.2 ps on the scan outputs at SS (run handoff-4).
 The credit belongs to the block's tree and not to the top's, so the lower figure is the one to budget with.
-Written as the mean arrival alone, every input would read about 23 ps optimistic at SS, because the derates set the early and late arrival of the reference register 46 ps apart.
+Written as the mean arrival alone, every input would read about 25 ps optimistic at SS, because the derates set the early and late arrival of the reference register 51.0 ps apart (run handoff-4).
 
 ``make handoff-check`` copies the netlist, the parasitics, the models and the hand-off constraints to a folder outside the repository (``HANDOFF_CHECK_DIR``, by default ``/tmp/iolite_svd_handoff``) and times them there with the kit's libraries alone, in both modes at both corners.
 It compares the worst setup and hold slack through each port with the flow's timing of the ECO database under the flow's constraints, and fails on any of these:
@@ -151,21 +166,70 @@ It compares the worst setup and hold slack through each port with the flow's tim
 * a file that sources another, defines a procedure, runs anything but SDC commands or names a file path
 * a session that reads a file outside that folder and the kit
 
+.. list-table:: Worst port slack under the hand-off constraints, mode ``func``, run handoff-4
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ingress inputs
+     - 202
+     - 67.75
+     - 58.52
+     - 203.89
+     - 19.48
+   * - ``in_ready``
+     - 1
+     - 66.89
+     - 163.72
+     - 206.66
+     - 84.24
+   * - ``out_ready``
+     - 1
+     - 23.77
+     - 52.69
+     - 162.11
+     - 25.62
+   * - egress outputs
+     - 283
+     - 37.17
+     - 69.30
+     - 177.61
+     - 29.68
+   * - register port inputs
+     - 50
+     - 2855.80
+     - 33.00
+     - 2911.98
+     - 10.11
+   * - register port outputs
+     - 33
+     - 2736.26
+     - 80.88
+     - 2860.17
+     - 37.86
+
+Every port of both modes at both corners was within the check's bounds.
+
 Timing models
 -------------
 
 Each timing model is written in a session that loads only its own corner, and from the functional constraints without their input drivers, so that the top's own drivers are not counted twice.
 At the top the models are timed under the hand-off constraints of their corner, which give every input the specification's BUFx2 driver and every output 5 fF.
 ``make handoff-model`` times each model in a wrapper under those constraints, and compares each interface's worst setup and hold slack and latest output arrival with the netlist and parasitics under the same constraints.
-It fails on a difference over 5 ps, which keeps a model's error under the 8 ps hold uncertainty.
+It fails when an interface's worst differs by more than 5 ps, which keeps a model's error under the 8 ps hold uncertainty, and when a reset arc differs by more than its clock insertion.
+Single ports are listed beyond 5 ps but do not fail the check.
 
-Every data interface agrees with the netlist within 1 ps at both corners, but for the hold of the ingress inputs (run handoff-2).
-The figures of this section and of Constraints are those of release 1.0 (run handoff-2).
-Run handoff-3 repeated ``make handoff-check`` and ``make handoff-model`` on the views of release 1.1, and both passed: every interface agreed with the netlist within 1 ps at both corners, the ingress inputs ``in_data[93]`` and ``in_data[94]`` read up to 5.3 ps optimistic in hold at SS and 5.4 ps at FF, and the reset arcs held the clock insertion (262 ps on ``rst_n`` at SS).
+Every data interface agrees with the netlist within 0.8 ps at SS and 1.5 ps at FF, judged by its worst port (run handoff-4).
+One ingress input, ``in_data[90]``, reads 6.7 ps (SS) and 6.1 ps (FF) optimistic in hold through the model, and 5.7 and 6.1 ps pessimistic in setup.
+The figures of this section and of Constraints are those of release 2.0 (run handoff-4).
 The models' setup and hold checks hold the block's 5% derates, but their clock-to-output arcs are nominal, so the top must derate the block's cell by the same 5%, as the hand-off constraints do.
 The table gives what the models leave out or time differently, and which way that errs at the top.
 
-.. list-table:: Timing models against the netlist, run handoff-2
+.. list-table:: Timing models against the netlist, run handoff-4
    :header-rows: 1
 
    * - Paths
@@ -176,10 +240,10 @@ The table gives what the models leave out or time differently, and which way tha
      - none
    * - ``rst_n``, ``reg_rst_n``
      - The setup arc holds the clock insertion up to the synchronizer, which the bound's ``-ignore_clock_latency`` cannot take off at the top.
-     - 249.2 and 62.4 ps, 151.1 and 36.9 ps optimistic
+     - 262.3 and 58.5 ps at SS, 168.7 and 35.0 ps at FF, optimistic, within insertions of 379.7 and 124.9 ps at SS
    * - Ingress inputs
      - Hold from the model's tables at the driver's transition.
-     - 5.0 and 4.1 ps optimistic in hold, and 5.3 and 5.4 ps at ``in_data[93]`` in release 1.1 (run handoff-3)
+     - up to 6.7 and 6.1 ps optimistic in hold at ``in_data[90]``, against 5.0 and 4.1 ps in release 1.0 (run handoff-2) and 5.4 ps at FF in release 1.1 (run handoff-3)
    * - ``scan_en`` and the shift mode
      - No arc, since the models are written in the functional mode with ``scan_en`` low.
      - not timed
@@ -187,37 +251,44 @@ The table gives what the models leave out or time differently, and which way tha
      - Not in a model, beyond the minimum period and pulse width at each clock pin.
      - not timed
 
-The top must therefore time the two resets on the netlist and parasitics, with the hand-off constraints, rather than through the models, and must keep 6 ps of hold margin at the ingress inputs when it times them through a model.
-Without input drivers the inputs switch with no transition time, and in that session the hold check of the ingress input registers reads -7.0 ps at SS and -5.9 ps at FF (run handoff-2).
-With the BUFx2 driver that the specification gives every port it reads 9.5 ps at FF on the netlist and 13.6 ps on the model (run handoff-2), so the top must drive the inputs no faster than that.
+The top must therefore time the two resets on the netlist and parasitics, with the hand-off constraints, rather than through the models.
+It must keep 7 ps of hold margin at the ingress inputs when it times them through a model, because ``in_data[90]`` reads 6.7 ps optimistic there (run handoff-4).
+Releases 1.0 and 1.1 asked for 5 and 6 ps.
+With the BUFx2 driver that the specification gives every port, the worst ingress hold at FF reads 19.5 ps on the netlist and 21.0 ps on the model (run handoff-4), against 9.5 and 13.6 ps in release 1.0 (run handoff-2).
+Without input drivers the inputs switch with no transition time, and in that session the hold of the ingress input registers read -7.0 ps at SS and -5.9 ps at FF in release 1.0 (run handoff-2), so the top must drive the inputs no faster than the BUFx2.
+That session was not repeated on release 2.0.
 
 Supplies
 --------
 
-The block's supply pins are its M9 straps, VDD and VSS.
+The block's supply pins are its M9 straps, VDD and VSS, with 21 and 18 shapes in the abstract (run handoff-4).
 Signals use M1 to M7, and M8 and M9 carry only power.
-The static drop was analysed with each rail fed over the footprint of 16 um bump pads on a 50 um pitch placed on the M9 straps.
+The static drop was analysed with each rail fed over the footprint of 16 um bump pads on a 50 um pitch placed on the M9 straps, three straps of 2.8 um under each pad (run flow-6).
+That gives 28 VDD pads with 420 feed points and 18 VSS pads with 270 (run signoff-7).
 The top must feed the macro at least that densely, and its own drop adds to the block's, so the 3% limit is shared between the levels.
 
-.. list-table:: Static drop of each rail, run release-1.1
+.. list-table:: Static drop of each rail, run signoff-7
    :header-rows: 1
 
    * - Rail
-     - Sign-off, TT, workload power
+     - Sign-off, TT at 0.7 V, workload power
      - Project check, SS at 0.63 V
      - Left to the top
    * - VDD
-     - 0.52% (3.65 mV)
-     - 2.28% (14.4 mV)
-     - 0.72%
+     - 0.54% (3.76 mV)
+     - 1.85% (11.7 mV)
+     - 1.15%
    * - VSS
-     - 0.56% (3.94 mV)
-     - 2.23% (14.0 mV)
-     - 0.77%
+     - 0.79% (5.51 mV)
+     - 2.40% (15.1 mV)
+     - 0.60%
 
-The sign-off reads the drop at the typical corner with the power of the workload.
-The project's check (``make ir-drop``, see :doc:`checks`) spreads the vectorless power of the cells at 1.4 GHz and the SRAM budgets over the slow corner's supply, and reads more.
+The sign-off reads the drop at the typical corner with the power of the workload, 95.24 mW.
+The project's check (``make ir-drop``, see :doc:`checks`) spreads 112 mW of logic over the cells by their vectorless power at 1.4 GHz and 50 mW of SRAM budgets over the macros, at the slow corner's supply, and reads more.
 The share left to the top is the 3% less the larger of the two.
+The worst VSS point lies at the south edge, at (297.7, 2.2) um, below the lowest row of VSS pads.
+Release 1.1 left 0.72% on VDD and 0.77% on VSS, with its logic costed at 70 mW (run release-1.1).
+The VSS share is smaller now because the two-lane logic is costed at 112 mW and the lowest VSS pads stand 42 um above the south edge, against 33 um in release 1.
 
 Keep-out
 --------
@@ -230,20 +301,21 @@ The top can then place the monitor inside the macro's rectangle and reach it on 
 M4 to M9 stay blocked over the whole outline.
 The ASAP7 technology LEF defines OVERLAP only in a comment, so the top must read a copy of it with that layer restored as its first LEF.
 Otherwise the reader drops the footprint with a warning and the macro covers its whole rectangle.
+In release 2.0 the keep-out spans x = 145.267 to 185.267 um, and the footprint is three OVERLAP rectangles of 59,843.0 um² in all (run handoff-4).
 ``make check-abstract`` holds the abstract to the keep-out and pins of the routed layout.
 
 Placement script
 ----------------
 
-The placement script ``columns.tcl`` places the lane's residual, vector and accumulator registers in bit-ordered columns, as the block's flow does before global placement.
+The placement script ``columns.tcl`` places the residual, vector and accumulator registers of both lanes in bit-ordered columns, as the block's flow does before global placement.
 It runs on its own in the layout tool or in OpenROAD, on ``iolite_svd_pdn.def``, which holds the netlist, the floorplan and the power grid, and it reads only the ASAP7 LEFs of the platform that ``PLATFORM_DIR`` names.
 With both files in the working folder::
 
     PLATFORM_DIR=/path/to/asap7 openroad -exit -no_splash columns.tcl
 
-It writes the plan, ``iolite_svd_columns.tsv``, with the instance, lane, bus, bit, column, position and orientation of each register, and ``iolite_svd_columns.def``, in which the 2,399 column registers are fixed.
+It writes the plan, ``iolite_svd_columns.tsv``, with the instance, lane, bus, bit, column, position and orientation of each register, and ``iolite_svd_columns.def``, in which the 4,798 column registers are fixed (2,399 in release 1).
 The environment variables ``PDN_DEF``, ``COLUMN_PLAN`` and ``COLUMNS_DEF`` replace the three file names.
-The script is generated from the flow's column stage and its settings, and ``make check-columns-handoff`` runs it in an empty folder and compares its plan with the flow's (run handoff-2).
+The script is generated from the flow's column stage and its settings, and ``make check-columns-handoff`` runs it in an empty folder and compares its plan with the flow's, register for register (run handoff-4).
 
 Clocks and resets
 -----------------
@@ -254,7 +326,7 @@ In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1
 The hand-off constraints count every port delay from the clock edge at the block's clock port, the block's own insertion included, so the top measures each port path against the edge at that port.
 The models give the insertion of each tree as the clock tree paths of its clock pin.
 
-.. list-table:: Clock insertion from the clock port to the registers (ps), run release-1.1
+.. list-table:: Clock insertion from the clock port to the registers (ps), run signoff-7
    :header-rows: 1
 
    * - Clock
@@ -266,121 +338,142 @@ The models give the insertion of each tree as the clock tree paths of its clock 
      - Skew
    * - ``clk``
      - SS
-     - 13,468
-     - 287.7
-     - 279.5
-     - 299.5
-     - 20.0
+     - 18,866
+     - 301.6
+     - 285.4
+     - 314.8
+     - 29.4
    * - ``clk``
      - FF
-     - 13,468
-     - 176.6
-     - 169.5
-     - 186.5
-     - 16.9
+     - 18,866
+     - 188.9
+     - 180.9
+     - 199.9
+     - 19.0
    * - ``reg_clk``
      - SS
      - 138
-     - 110.2
-     - 109.3
-     - 111.6
-     - 2.2
+     - 74.4
+     - 73.7
+     - 75.1
+     - 1.4
    * - ``reg_clk``
      - FF
      - 138
-     - 62.4
-     - 61.7
-     - 63.3
-     - 1.7
+     - 43.5
+     - 42.7
+     - 44.2
+     - 1.6
 
 Each register's latency is taken midway between its early and late arrival, as ``make clock-report`` gives it.
-The thirteen SRAM clock pins, each behind its own clock gate, lie from 9.2 ps before to 6.4 ps after the register mean at SS, and from 6.1 ps before to 6.8 ps after it at FF.
+The ``clk`` tree of release 1.1 reached 13,468 registers with a mean of 287.7 ps and a skew of 20.0 ps at SS (run release-1.1), so the second lane added 13.9 ps of mean insertion and 9.4 ps of skew.
+The thirteen SRAM clock pins, each behind its own clock gate, lie from 14.1 to 2.1 ps before the register mean at SS, and from 10.0 ps before to 2.5 ps after it at FF.
 The top must balance its own clock at the block's ``clk`` port against these insertions.
 
 Scan
 ----
 
-All 13,606 flip-flops are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+All 19,004 flip-flops are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``reg_clk`` carry the 100 MHz shift clock, and every clock gate is open.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk`` registers.
 The scan flip-flops of the kit have an inverting output, so a chain with an odd number of inversions delivers its data inverted.
 
-.. list-table:: Scan chains, run release-1.1
+.. list-table:: Scan chains, run signoff-7
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops in each
      - Output
-   * - 0 and 7
+   * - 0, 3, 7 and 11
      - ``clk``
-     - 897
+     - 1,257
      - inverted
-   * - 1 to 6, 8 to 14
+   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
      - ``clk``
-     - 898
+     - 1,258
      - as shifted in
    * - 15
      - ``reg_clk``
      - 138
      - as shifted in
 
-A full load takes 898 shift cycles.
-The project's scan check (``make scan``) shifts 3,884 cycles through every chain of the final netlist and finds each length from the delay between ``scan_in`` and ``scan_out``.
+A full load takes 1,258 shift cycles, against 898 in release 1.
+The project's scan check (``make scan``) shifts 5,322 cycles through every chain of the final netlist and finds each length from the delay between ``scan_in`` and ``scan_out``.
 The chains are not checked for capture or fault coverage.
 
 Power
 -----
 
-The sign-off computes power at the typical corner from the activity of the testbench's sustained workload (94,405 ``clk`` cycles, 67.4 us, mode ``func``) on the final netlist with its parasitics.
+The sign-off computes power at the typical corner from the activity of the testbench's sustained workload (mode ``func``) on the final netlist with its parasitics.
+The workload is four symbols of 256 groups.
+At two lanes it ends after 86,240 ``clk`` cycles (61.6 us), against 94,405 cycles (67.4 us) at one lane, because the last symbol's update finishes sooner.
 
-.. list-table:: Power by component (mW), runs release-1.0 and release-1.1
+.. list-table:: Power by component (mW), runs release-1.0, release-1.1 and signoff-7
    :header-rows: 1
 
    * - Component
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - internal
      - 77.30
      - 24.88
+     - 26.34
    * - switching
      - 18.22
      - 16.31
+     - 16.63
    * - leakage
      - 2.04
      - 2.03
+     - 2.27
    * - SRAM budget of the specification, added by the limits
+     - 50.00
      - 50.00
      - 50.00
    * - total
      - 147.56
      - 93.23
+     - 95.24
    * - clock tree
      - 7.16
      - 5.44
+     - 5.79
    * - registers
      - 20.18
      - 14.85
+     - 16.11
    * - combinational logic
      - 19.43
      - 19.69
+     - 19.96
    * - SRAMs
      - 100.79
      - 53.24
+     - 53.38
 
 The SRAM figure holds each SRAM's Liberty power and the specification's IR budget of 4 mW for each 256x128 and 2 mW for the 256x64, which the limits add on top (50.0 mW).
 In release 1.0 each SRAM's clock pin saw every edge, and 3.77 mW of each SRAM's 3.90 mW was the energy of that pin, 50.79 mW in all.
-In release 1.1 each SRAM's clock is gated by its registered chip enable, so the pin sees an edge in 1.1% to 6.8% of the cycles, and the thirteen SRAMs draw 3.24 mW by their Liberty views.
+From release 1.1 on each SRAM's clock is gated by its registered chip enable.
+In release 2.0 the pin sees an edge in 1.25% (RX and TR), 3.92% (U and V) and 7.48% (S) of the cycles, and the thirteen SRAMs draw 3.38 mW by their Liberty views (run signoff-7).
 The SRAM views are typical only, so the SRAM figures are estimates.
+
+The second lane adds about 47,000 synthesized cells, but the workload is the same, and the power without the SRAM budget rose only from 43.23 to 45.24 mW over a run 8.6% shorter.
+Each lane's clock gate serves 5,398 flip-flops and is open in 38.48% of the cycles in both lanes, against 69.73% for the one lane of release 1.1, so the two lanes together load their registers about as often as the one lane did.
+The registers of lane 0 draw 5.07 mW and those of lane 1 5.12 mW (run signoff-7).
+The other gates are open in about the same number of cycles as in release 1.1, which is a larger share of the shorter run.
+The symbol control's gate is the exception: it is open while that control is idle, 55.73% of the cycles against 24.99%, since the update takes 8,296 cycles instead of 16,456.
+Of the 19,004 flip-flops, 16,240 (85.5%) are behind a clock gate, against 79.7% in release 1.1, and the flip-flops see 38.1% of the free clock's edges, against 49.7%.
 ``make power-report`` splits a whole run's power by unit and gives each SRAM's and clock gate's enable duty.
 
 What the sign-off leaves out
 ----------------------------
 
 The sign-off prints a note wherever a check left something out or estimated it.
-The table gives each note of the release run and what the project runs in its place, if anything.
+The table gives each note of the whole runs and what the project runs in its place, if anything.
 
-.. list-table:: Notes of the sign-off, runs release-1.0 and release-1.1
+.. list-table:: Notes of the sign-off, runs release-1.0, release-1.1 and signoff-7
    :header-rows: 1
 
    * - Check
@@ -390,8 +483,8 @@ The table gives each note of the release run and what the project runs in its pl
      - SRAM timing rests on typical-only views, and SRAM power on their Liberty power and the specification's budget, so these figures are estimates
      - none. The SRAM paths keep their slack from the typical view (run slack-2)
    * - drc
-     - the deck runs on a draw of 102 of the die's 510 windows, the SRAMs are black boxes, and 15 rules that stock blocks break too are not judged
-     - the sign-off's own draw and four more (seeds 2 to 5) covered 241 of the 510 windows with no violation (run drc-1). 269 windows were never checked
+     - the deck runs on a draw of windows, 102 of the die's 510 in release 1 and 130 of 646 in release 2.0 (run signoff-7), the SRAMs are black boxes, and 15 rules that stock blocks break too are not judged
+     - on release 1 the sign-off's own draw and four more (seeds 2 to 5) covered 241 of the 510 windows with no violation (run drc-1). On release 2.0 only the sign-off's own draw ran in run signoff-7, with no violation, and 516 windows were not checked
    * - antenna
      - the kit has no antenna rules
      - none
@@ -405,8 +498,8 @@ The table gives each note of the release run and what the project runs in its pl
      - equivalence with ``scan_en`` at 0 only, and the ``scan_out`` outputs not compared
      - the scan check shifts every chain of the final netlist (``make scan``)
    * - rtl
-     - not a full proof: 971 of 42,878 compare points in release 1.0 and 970 of 42,891 in release 1.1 (``u_update.gen_lane[0].u_lane.u_array.dot_im_3`` and others) rest on 20,000 random cycles
-     - ``make equiv-last`` proves the final netlist equal to the RTL with ``scan_en`` at 0, EQUIVALENT in runs release-1.0 and release-1.1, a complete proof
+     - not a full proof: 971 of 42,878 compare points in release 1.0, 970 of 42,891 in release 1.1 and 1,940 of 59,085 in release 2.0 (``u_update.gen_lane[0].u_lane.u_array.dot_im_3`` and others) rest on 20,000 random cycles
+     - ``make equiv-last`` proves the final netlist equal to the RTL with ``scan_en`` at 0, EQUIVALENT in runs release-1.0 and release-1.1, a complete proof. It was not run on the release 2.0 layout in run signoff-7
    * - power
      - the activity comes from a run without cell delays, so glitch power is left out
      - none
@@ -423,5 +516,5 @@ The table gives each note of the release run and what the project runs in its pl
      - ``rst_n`` and ``reg_rst_n`` are timed by a ``set_max_delay`` alone, with no port budget
      - the resets' bounds are given in the hand-off constraints, and the top must time them on the netlist (see Timing models)
    * - mutants
-     - 4 survivors of 50 drawn mutants in each release, one of them in release 1.1 a new gate's enable held at 1
+     - 4 survivors of 50 drawn mutants in each release 1 run, and 3 in release 2.0 (28 of 30 and 19 of 20 caught, run signoff-7), two of them in lane 1 and one the write rotation's beat gate enable held at 1
      - listed in :doc:`verification`
