@@ -279,6 +279,46 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 37,620 (63%)
      - :doc:`flow-6`
+   * - signoff-7
+     - 7f98783, layout of flow-6
+     - whole sign-off with the record, ``SIGNOFF PASS``, 115 min at ``-j 4``, 24.1 GB
+     - +19.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 37,620 (63%)
+     - :doc:`signoff-7`
+   * - handoff-4
+     - 4fec490, views of signoff-7
+     - hand-off checks, pin table and power report on the release 2.0 views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-4`
+   * - drc-3
+     - layout of signoff-7
+     - the kit's DRC deck on three more draws of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-3`
+   * - ci-3
+     - 7f98783, clean clone
+     - ``.ci/run``, 15 of 15 steps in 55 min 36 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-3`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
