@@ -463,6 +463,31 @@ slack:
 	} > $(SLACK_DIR)/slack.tsv
 	@grep -v '^#' $(SLACK_DIR)/slack.tsv | cut -f 1-9 | column -t
 
+# worst paths between the rotations and each lane, in func, setup at SS and
+# hold at FF, each corner in a session of its own, on the layout and
+# parasitics of the last whole sign-off run, as make slack reads them
+ROTATION_DIR ?= $(BUILD)/rotation
+ROTATION_CORNERS ?= SS FF
+
+.PHONY: rotation-paths
+rotation-paths:
+	@mkdir -p $(ROTATION_DIR)
+	@for corner in $(ROTATION_CORNERS); do \
+	  log=$(ROTATION_DIR)/func_$$corner.log; \
+	  echo "rotation paths: mode func, corner $$corner"; \
+	  SDC_FILE=$(FUNC_SDC) ROTATION_CORNER=$$corner ROTATION_DEF=$(SLACK_LAYOUT) \
+	  ROTATION_SPEF_DIR=$(SLACK_SPEF_DIR) ROTATION_OUT=$(ROTATION_DIR) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/rotation_paths.tcl > $$log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $$log || tail -5 $$log; exit 1; }; \
+	  test -s $(ROTATION_DIR)/func_$$corner.tsv || { echo "$$log: no table written"; exit 1; }; \
+	  grep '^rotation:' $$log || true; \
+	done
+	@{ echo "# gathered by make rotation-paths from the tables of each corner in $(ROTATION_DIR)"; \
+	  for corner in $(ROTATION_CORNERS); do grep -v '^#' $(ROTATION_DIR)/func_$$corner.tsv; done \
+	    | awk 'NR == 1 || $$1 != "mode"'; \
+	} > $(ROTATION_DIR)/rotation.tsv
+	@grep -v '^#' $(ROTATION_DIR)/rotation.tsv | cut -f 2-9,16 | column -t -s "$$(printf '\t')"
+
 # checks on the placed design
 .PHONY: check-floorplan early
 check-floorplan: $(PLACE_DEF)
