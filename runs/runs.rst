@@ -319,6 +319,26 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-3`
+   * - release-2.0
+     - 7f98783, clean clone
+     - ``make signoff`` with the release bars at ``-j 6``, then ``make handoff``, ``SIGNOFF PASS`` with 30 checks in 45 min, 28.2 GB
+     - +19.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 37,620 (63%)
+     - :doc:`release-2.0`
+   * - slack-3
+     - d63daab, layout of release-2.0
+     - slack by path group in both modes at three corners, and the worst paths between the rotations and each lane
+     - +19.5
+     - 
+     - +7.8
+     - 
+     - 
+     - 
+     - :doc:`slack-3`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
