@@ -275,7 +275,7 @@ The figures of the failing cases are the review's estimates, and the last column
      - The two-lane layout holds about 128,000 to 136,000 cells, and a linear estimate from the machine's known sizes gives 52 to 54 GB for the sign-off on a 48 GB machine.
      - serious
      - The sign-off's peak memory and wall time are measured on the first two-lane layout, and its job count is set from them. A capacity limit, if met, stays an open item of the tool and takes no lane away.
-     - run signoff-7
+     - run signoff-7 (24.1 GB at ``-j 4``), and the release run at the ``-j 6`` chosen from it (28.2 GB, 45 minutes from the RTL, run release-2.0)
    * - T5
      - The one-lane outline would be 77% full with two lanes, and the re-derived die of about 61,400 um² exceeds the die limit of 49,340 um² that release 1 froze.
      - serious
