@@ -603,11 +603,19 @@ signoff: gds handoff
 # on the placed design, which holds the same constraints in every mode and
 # corner. Reference pins and what a port delay counts from are judged only
 # by a whole run.
-LAYOUT_CHECKS := placement,macros,grid,routing,corners,parasitics,slack
+# The routing check runs in a sign-off run of its own beside the others:
+# inside one run its windows waited about 26 minutes for job slots behind
+# the timing sessions (run release-2.0), and alone it ends in about 15.
+LAYOUT_CHECKS := placement,macros,grid,corners,parasitics,slack
+ROUTING_CHECKS := routing
+ROUTING_JOBS ?= 2
 
-.PHONY: layout-checks
+.PHONY: layout-checks routing-checks
 layout-checks: $(ECO_DEF)
 	$(SIGNOFF) run $(CONFIG) --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_layout
+
+routing-checks: $(ECO_DEF)
+	$(SIGNOFF) run $(CONFIG) --only $(ROUTING_CHECKS) -j $(ROUTING_JOBS) --out $(BUILD)/signoff_routing
 
 # continuous integration
 # scripts/ci.sh runs the steps below in lanes side by side and counts them.

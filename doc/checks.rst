@@ -189,8 +189,12 @@ The table gives the sign-off's checks in each step and what they judge.
      - constraints that match nothing, unconstrained endpoints, exceptions that match no path, in every mode and corner with ideal clocks
    * - ``layout-checks``
      - the routed DEF of the ECO stage
-     - placement, macros, grid, routing, corners, parasitics, slack
-     - legal placement, macros, the supply connections, unrouted nets and router violations, and setup and hold in every mode and corner with extracted parasitics
+     - placement, macros, grid, corners, parasitics, slack
+     - legal placement, macros, the supply connections, and setup and hold in every mode and corner with extracted parasitics
+   * - ``routing-checks``
+     - the routed DEF of the ECO stage
+     - routing
+     - unrouted nets and router violations, in a sign-off run of its own beside ``layout-checks``, so that its windows need not wait for the timing sessions' job slots
 
 Later stages add buffers and inverters but no register or port, so the constraint audits of the placed design hold for the routed one, and the routed step leaves them out.
 Three items of those audits are judged only by a whole run: the reference pins of the port budgets, what each port delay counts from, and the clock latencies.

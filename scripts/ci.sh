@@ -17,10 +17,12 @@ start_time=$SECONDS
 # cores of each lane
 # The sign-off runs at most five timing sessions at a time, and fifteen job
 # slots were no faster than twelve (run ci-1). The source checks are over by
-# the time the layout checks start, and the early run soon after.
+# the time the layout checks start, and the early run soon after. The
+# routing check runs its windows one after another, in a run of its own.
 sources_jobs=4
 early_jobs=3
 layout_jobs=12
+routing_jobs=2
 
 run_step() {
     local name=$1
@@ -66,6 +68,7 @@ flow_lane() {
     run_step eco eco
 
     run_step layout-checks -o $build/eco.def layout-checks SIGNOFF_JOBS=$layout_jobs &
+    run_step routing-checks -o $build/eco.def routing-checks ROUTING_JOBS=$routing_jobs &
     run_step check-routed -o $build/eco.def check-routed &
     run_step equiv-last -o $build/eco.def equiv-last &
     run_step check-slvt-routed -o $build/eco.def check-slvt-routed &
