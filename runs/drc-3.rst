@@ -6,6 +6,11 @@ Each run drew its own windows with ``--seed``, ran the deck alone with ``--only 
 Seeds 2 and 3 ran with three jobs beside run signoff-7 and took 64 and 65 minutes, and seed 4 with two jobs took 91 minutes.
 The die now has 646 windows, against 510 at one lane.
 
+Seeds 5 and 6 then ran on the layout of run release-2.0, the same DEF, with three jobs each side by side, and took 28 minutes each.
+Their output folders lie beside the release run's, whose own draw is the one that signoff-7 made, and the folders of seeds 2 to 4 no longer existed.
+So seeds 2, 3 and 4 ran once more on that layout, to count all draws together from their folders: 28, 28 and 40 minutes, with three, three and two jobs, beside one another and, for the first 17 minutes, a routing check.
+Each drew the same number of new windows as its first run, with the same count of stock markers, and again found no violation.
+
 .. list-table::
    :header-rows: 1
 
@@ -39,8 +44,32 @@ The die now has 646 windows, against 510 at one lane.
      - 42
      - 0
      - 162,072 in 14 rules
+   * - ``--seed 5``
+     - 5
+     - 130
+     - 27
+     - 0
+     - 159,552 in 14 rules
+   * - ``--seed 6``
+     - 6
+     - 130
+     - 21
+     - 0
+     - 162,559 in 15 rules
 
-Together the four draws covered 307 of the 646 windows (47.5%), as ``scripts/drc_windows.py --die 330.534 184.680`` counts them from the runs' folders.
+Together the six draws covered 355 of the 646 windows (55.0%), as ``scripts/drc_windows.py --die 330.534 184.680`` counts them from the runs' folders of release-2.0 and seeds 2 to 6:
+
+::
+
+  build/iolite_svd/signoff: 130 windows, 130 not in the runs before it
+  build/iolite_svd/signoff_drc_seed2: 130 windows, 78 not in the runs before it
+  build/iolite_svd/signoff_drc_seed3: 130 windows, 57 not in the runs before it
+  build/iolite_svd/signoff_drc_seed4: 130 windows, 42 not in the runs before it
+  build/iolite_svd/signoff_drc_seed5: 130 windows, 27 not in the runs before it
+  build/iolite_svd/signoff_drc_seed6: 130 windows, 21 not in the runs before it
+  together: 355 of 646 windows (55.0%)
+
+The first four draws alone covered 307 windows (47.5%).
+Each further draw adds fewer new windows, and far fewer than draws that were uniform over the die would give (about 63 for the sixth), so the draws favour some windows over others.
 The stock markers lie in rules that stock blocks break too, which the sign-off does not judge.
-A fourth extra draw, seed 5, was started with two jobs after the others and had not ended when this record was written, so it is not counted here.
-The other 339 windows were not checked.
+The other 291 windows were not checked.
