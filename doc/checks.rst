@@ -257,3 +257,9 @@ Seen to fail
    * - output nets
      - the routed DEF of flow-3
      - FAIL, 214 output ports share their net (run handoff-2)
+   * - CI step count
+     - a copy of ``scripts/ci.sh`` whose list of steps leaves out ``routing-checks``, run with a stand-in for make that passes every step
+     - FAIL, 15 passed and 1 failed: the step ran but is not in the list of steps
+   * - rotation paths
+     - ``make rotation-paths`` with a parasitics folder that does not exist
+     - FAIL, ``/nonexistent/SS.spef is missing`` (run slack-3)

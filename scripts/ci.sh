@@ -81,10 +81,23 @@ flow_lane &
 wait
 
 # timeline and count
+# A step that left no result counts as failed, and so does a result of a
+# step that this list leaves out.
 steps="sources model units-arithmetic units-update units-control place early check-floorplan
-    check-power-sources equiv eco layout-checks check-routed equiv-last check-slvt-routed"
+    check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed"
 passed=0
 failed=0
+for path in "$log_dir"/*.result; do
+    [ -e "$path" ] || continue
+    name=$(basename "$path" .result)
+    case " $(echo $steps) " in
+        *" $name "*) ;;
+        *)
+            echo "step $name ran but is not in the list of steps"
+            failed=$((failed + 1))
+            ;;
+    esac
+done
 echo "== timeline (s from the start)"
 printf '%-20s %-7s %6s %6s %6s\n' step result start end length
 for step in $steps; do
