@@ -339,6 +339,26 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`slack-3`
+   * - ci-4
+     - 0648e58, clean clone
+     - ``.ci/run`` with the routing check in a run of its own, exit 0 in 21 min 32 s, but the new step left out of the count
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci-4`
+   * - ci-5
+     - 11237d5, clean clone
+     - ``.ci/run``, 16 of 16 steps in 21 min 25 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-4`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
