@@ -56,8 +56,41 @@ Each drew the same number of new windows as its first run, with the same count o
      - 21
      - 0
      - 162,559 in 15 rules
+   * - ``--seed 7``
+     - 7
+     - 130
+     - 12
+     - 0
+     - 162,992 in 15 rules
+   * - ``--seed 8``
+     - 8
+     - 130
+     - 12
+     - 0
+     - 164,449 in 14 rules
+   * - ``--seed 9``
+     - 9
+     - 130
+     - 12
+     - 0
+     - 160,935 in 14 rules
+   * - ``--seed 10``
+     - 10
+     - 130
+     - 10
+     - 0
+     - 158,657 in 15 rules
+   * - ``--seed 11``
+     - 11
+     - 130
+     - 5
+     - 0
+     - 166,421 in 14 rules
 
-Together the six draws covered 355 of the 646 windows (55.0%), as ``scripts/drc_windows.py --die 330.534 184.680`` counts them from the runs' folders of release-2.0 and seeds 2 to 6:
+Seeds 7 to 11 ran on the same layout after the others, five side by side with three jobs each, and took 31 to 32 minutes each.
+
+Together the eleven draws covered 406 of the 646 windows (62.8%), as ``scripts/drc_windows.py --die 330.534 184.680 --map`` counts them from the runs' folders of release-2.0 and seeds 2 to 11.
+The map shows the die's windows of about 9.7 um, north row first: ``#`` for a window that some draw checked, ``.`` for one that none did.
 
 ::
 
@@ -67,9 +100,36 @@ Together the six draws covered 355 of the 646 windows (55.0%), as ``scripts/drc_
   build/iolite_svd/signoff_drc_seed4: 130 windows, 42 not in the runs before it
   build/iolite_svd/signoff_drc_seed5: 130 windows, 27 not in the runs before it
   build/iolite_svd/signoff_drc_seed6: 130 windows, 21 not in the runs before it
-  together: 355 of 646 windows (55.0%)
+  build/iolite_svd/signoff_drc_seed7: 130 windows, 12 not in the runs before it
+  build/iolite_svd/signoff_drc_seed8: 130 windows, 12 not in the runs before it
+  build/iolite_svd/signoff_drc_seed9: 130 windows, 12 not in the runs before it
+  build/iolite_svd/signoff_drc_seed10: 130 windows, 10 not in the runs before it
+  build/iolite_svd/signoff_drc_seed11: 130 windows, 5 not in the runs before it
+  together: 406 of 646 windows (62.8%)
+  map: 34 columns of 9.722 um from the west, 19 rows of 9.720 um, north row first
+  .#.##..#.#...##...###...###..###..
+  ....#..#.#...##....##...###..###..
+  ..##..##.#...###..##..#.###...##..
+  #.#....#.#...###...##.#..##...#...
+  ..##...#.#...##....##...###...#...
+  #.##.........##.....#..###........
+  ...##..##..#.###....#...###...##..
+  .###...##.....#...#.###.####.####.
+  #.###.###.#..#.....##.###########.
+  ####.#########..###.##.##########.
+  #######.#####...#####.###########.
+  ##############..#############.##..
+  ################################..
+  ################################..
+  ################################..
+  .###############################..
+  ...#.########.#....#.###########.#
+  .#....#######........###########.#
+  #....######..........###########..
 
-The first four draws alone covered 307 windows (47.5%).
-Each further draw adds fewer new windows, and far fewer than draws that were uniform over the die would give (about 63 for the sixth), so the draws favour some windows over others.
+The first four draws alone covered 307 windows (47.5%), and the first six 355 (55.0%).
+Each further draw adds fewer new windows, and far fewer than draws that were uniform over the die would give (about 63 for the sixth, where it drew 21), so the draws favour some windows over others: the logic band's.
+Of the 240 windows that no draw checked, 173 lie over the SRAM row (the nine north rows, from y = 97.2 um), where the deck sees the macros only as their LEF pins, and 67 in the logic band.
+Of those 67, 14 lie over the keep-out, which holds no cells and no M1 to M3, and 16 in the band's two east columns (x > 311 um).
 The stock markers lie in rules that stock blocks break too, which the sign-off does not judge.
-The other 291 windows were not checked.
+The other 240 windows were not checked.

@@ -301,7 +301,7 @@ Area is the design area of cells and SRAMs with its share of the core.
      - :doc:`handoff-4`
    * - drc-3
      - layouts of signoff-7 and release-2.0
-     - the kit's DRC deck on five more draws of windows, 355 of 646 windows with the sign-off's own
+     - the kit's DRC deck on ten more draws of windows, 406 of 646 windows with the sign-off's own
      - 
      - 
      - 

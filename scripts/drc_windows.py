@@ -48,6 +48,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--map", action="store_true",
+                        help="print the die's windows, north row first: # checked by some run, . by none")
     arguments = parser.parse_args()
 
     columns = math.ceil(arguments.die[0] / WINDOW_UM)
@@ -68,6 +70,10 @@ def main():
         union |= windows
         print(f"{run}: {len(windows)} windows, {new} not in the runs before it")
     print(f"together: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
+    if arguments.map:
+        print(f"map: {columns} columns of {pitch[0]:.3f} um from the west, {rows} rows of {pitch[1]:.3f} um, north row first")
+        for row in range(rows - 1, -1, -1):
+            print("".join("#" if (column, row) in union else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
