@@ -453,6 +453,7 @@ slack:
 	    openroad -exit -no_splash -threads $(THREADS) flow/slack_groups.tcl > $$log 2>&1 \
 	      || { grep -E '^(Error|\[ERROR)' $$log || tail -5 $$log; exit 1; }; \
 	    test -s $(SLACK_DIR)/$${mode}_$$corner.tsv || { echo "$$log: no table written"; exit 1; }; \
+	    test -s $(SLACK_DIR)/$${mode}_$${corner}_near.tsv || { echo "$$log: no list of near endpoints written"; exit 1; }; \
 	    grep ' apart$$' $$log || true; \
 	  done; \
 	done
@@ -461,6 +462,11 @@ slack:
 	    grep -v '^#' $(SLACK_DIR)/$$(basename $$sdc .sdc)_$$corner.tsv; \
 	  done; done | awk 'NR == 1 || $$1 != "mode"'; \
 	} > $(SLACK_DIR)/slack.tsv
+	@{ echo "# gathered by make slack: endpoints under 10 ps in a group, each mode and corner"; \
+	  for sdc in $(SLACK_SDCS); do for corner in $(SLACK_CORNERS); do \
+	    grep -v '^#' $(SLACK_DIR)/$$(basename $$sdc .sdc)_$${corner}_near.tsv; \
+	  done; done | awk 'NR == 1 || $$1 != "mode"'; \
+	} > $(SLACK_DIR)/near.tsv
 	@grep -v '^#' $(SLACK_DIR)/slack.tsv | cut -f 1-9 | column -t
 
 # worst paths between the rotations and each lane, in func, setup at SS and

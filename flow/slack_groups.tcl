@@ -19,8 +19,9 @@ if {[info exists ::env(SLACK_REPORT)]} {
 set out_dir $::env(SLACK_OUT)
 set tsv_file $out_dir/${mode}_$corner.tsv
 set report_file $out_dir/${mode}_${corner}_paths.rpt
+set near_file $out_dir/${mode}_${corner}_near.tsv
 file mkdir $out_dir $out_dir/liberty
-file delete $tsv_file $report_file
+file delete $tsv_file $report_file $near_file
 foreach input [list $layout_def $spef $SDC_FILE {*}$signoff_report] {
     if {![file isfile $input]} {
         error "slack: $input is missing"
@@ -368,6 +369,26 @@ foreach line $lines {
     puts $tsv [join $line \t]
 }
 close $tsv
+
+# every endpoint under the near limit, with its group and the startpoint of
+# its worst path there
+set near_out [open $near_file w]
+puts $near_out "# written by flow/slack_groups.tcl in OpenROAD: mode $mode, corner $corner, endpoints whose slack in a group is below $near_limit ps, layout sha256 $layout_hash"
+puts $near_out [join {mode corner check group slack_ps endpoint startpoint} \t]
+foreach {side check} {max setup min hold} {
+    foreach row $rows {
+        if {![dict exists $table $side $row]} {
+            continue
+        }
+        dict for {pin found} [dict get $table $side $row] {
+            lassign $found slack start
+            if {$slack < $near_limit} {
+                puts $near_out [join [list $mode $corner $check $row [format %.3f $slack] $pin $start] \t]
+            }
+        }
+    }
+}
+close $near_out
 
 # worst path of each group
 foreach side {max min} {

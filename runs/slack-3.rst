@@ -5,6 +5,7 @@ slack-3: slack by path group and the rotation's worst paths at two lanes
 The layout is the DEF that the release run exported from ``eco.def`` (sha256 3277ae02, the layout of runs flow-6 and signoff-7) and extracted (sha256 df2d0ceb), and the work tree stood at commit d63daab with the ``rotation-paths`` target added.
 The groups and the way each path is placed in one of them are those of run slack-1.
 The six sessions took 20 minutes (1,199 s), beside two DRC runs of three jobs each (run drc-3) and the rotation paths below.
+``make slack`` ran a second time once the script also wrote each endpoint under 10 ps with its group and startpoint (``near.tsv``), with nothing else heavy running, in 18 minutes (1,094 s); every one of the 492 figures of the tables below came out the same.
 The settings set eight threads over the command line's count, so ``make slack THREADS=4`` ran under ``taskset -c 0-3`` to hold it to four cores.
 
 Every session gave sign-off's own worst slack to 0.001 ps.
@@ -30,7 +31,7 @@ Hold is tightest at FF, with 38 endpoints under 10 ps in both modes, against 28 
 Nineteen lie inside the lanes, down to +7.8 ps (3 in run slack-2), and 19 in the rest of the block, down to +9.0 ps.
 The block's hold slack is +7.8 ps, against +7.7 ps in release 1.0 and +9.8 ps in release 1.1.
 The worst of both groups are scan paths from one flip-flop of a chain to the next, ``vector_u[25]`` into the SI pin of ``vector_v_a[25]`` in lane 0 and ``u_banks.u_v2.pin_wdata[127]`` into ``u_banks.u_s.pin_addr[3]``.
-This run did not list the other 36 endpoints one by one, so it is not shown that every one of them is a scan input.
+The list of near endpoints shows that all 38 are SI pins, each fed from the QN of the flip-flop before it in its chain, from +7.8 to +10.0 ps, and the same 38 in ``shift``; no other endpoint has less than 10 ps of hold at FF.
 The register port inputs follow at +10.0 ps, the scan input ports at +10.7 ps, the SRAM inputs at +19.2 ps and the ingress inputs at +21.2 ps (+7.7 ps in run slack-2).
 
 The outputs keep at least +91.6 ps of setup and +43.8 ps of hold at every corner, about 21 ps less setup than in release 1.0 (egress outputs at SS).
