@@ -46,3 +46,9 @@ The machine's used memory peaked at 25.1 GB.
 The routing check now sets the length of the run, and the other layout checks end in 13 minutes.
 Not all of the gain against ci-3 comes from the split: here the flow reached the ECO stage in 233 s, against 558 s in ci-3, and the source checks took 442 s against 611 s, with the same commands, so this machine ran the same steps faster.
 The split's own share is the routing check's wait for job slots, which it no longer has; no run of the old split was made on this machine to measure it alone.
+
+ci-6
+----
+
+``.ci/run`` ran once more on a clean clone of b1b7886, after the changes to ``make slack`` and the DRC window count, with an empty HOME and nothing else running.
+It passed all 16 steps in 1,181 s (19 min 41 s), and the whole ``.ci/run`` took 1,185 s; the routing check ended last, at 1,181 s, and the machine's used memory peaked at 26.2 GB.

@@ -359,6 +359,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-4`
+   * - ci-6
+     - b1b7886, clean clone
+     - ``.ci/run``, 16 of 16 steps in 19 min 41 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-4`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
