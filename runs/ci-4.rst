@@ -1,5 +1,5 @@
-ci-4 and ci-5: the routing check in a sign-off run of its own
-==============================================================
+ci-4 to ci-6: the routing check in a sign-off run of its own
+============================================================
 
 Run ci-3 passed in 55 min 36 s against the aim of 45 minutes, and its step of sign-off checks on the routed layout took 46 minutes.
 In the release run (run release-2.0), the routing check wrote its nets at 3 minutes and its first window's script at 4, and then started that window 26 minutes later, after the timing sessions had held the job slots; its ten windows then ran one after another in 10 minutes.
