@@ -75,11 +75,8 @@ figure = "bench_symbol_cycles"
 max = 19040
 
 # outline at 62% utilization and about 1.8:1, fixed at RTL freeze.
-# Two lanes: the outline is derived again from the two-lane netlist and
-# frozen with its RTL (estimate: a core of about 329 x 183 um, a die of
-# about 61,400 um2). This ceiling is provisional until that outline is frozen;
-# the configuration that includes this file states the frozen die area as a
-# goal of its own. Release 1's frozen die was 49,335 um2.
+# Frozen with the two-lane RTL: a die of 330.534 x 184.680 um (1.79:1),
+# a core of 328.374 x 182.520 um. Release 1's frozen die was 49,335 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 64000
+max = 61043.1
