@@ -97,6 +97,8 @@ export SDC_FILE := $(FUNC_SDC)
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 PDN_DB := $(BUILD)/2_2_pdn.odb
 COLUMNS_DB := $(BUILD)/3_1_columns.odb
+SPARES_DB := $(BUILD)/3_1_spares.odb
+SPARE_TABLE := $(BUILD)/3_1_spares.tsv
 GLOBAL_PLACE_DB := $(BUILD)/3_2_global_place.odb
 PLACE_DB := $(BUILD)/3_3_place.odb
 PLACE_DEF := $(BUILD)/3_place.def
@@ -104,7 +106,7 @@ PLACE_DEF := $(BUILD)/3_place.def
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC)
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins_frozen.tcl $(NETLIST))
+	$(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins_frozen.tcl $(NETLIST))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan.stamp
 	$(call layout,flow/floorplan.tcl,$(BUILD)/2_1_floorplan.log)
@@ -121,8 +123,14 @@ $(BUILD)/columns.stamp: $(PDN_DB) FORCE
 $(COLUMNS_DB): $(BUILD)/columns.stamp
 	$(call layout,flow/columns.tcl,$(BUILD)/3_1_columns.log)
 
-$(BUILD)/global_place.stamp: $(COLUMNS_DB) FORCE
-	$(call stamp,global_place,$(FLOW_COMMON) flow/global_place.tcl $(COLUMNS_DB))
+$(BUILD)/spares.stamp: $(COLUMNS_DB) FORCE
+	$(call stamp,spares,$(FLOW_COMMON) flow/spares.tcl $(COLUMNS_DB))
+
+$(SPARES_DB) $(SPARE_TABLE) &: $(BUILD)/spares.stamp
+	$(call layout,flow/spares.tcl,$(BUILD)/3_1_spares.log)
+
+$(BUILD)/global_place.stamp: $(SPARES_DB) FORCE
+	$(call stamp,global_place,$(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl $(SPARES_DB))
 
 $(GLOBAL_PLACE_DB): $(BUILD)/global_place.stamp
 	$(call layout,flow/global_place.tcl,$(BUILD)/3_2_global_place.log)
@@ -184,9 +192,35 @@ $(BUILD)/gds.stamp: $(ECO_DEF) FORCE
 $(ECO_GDS): $(BUILD)/gds.stamp
 	$(PYTHON) flow/gds.py $(ECO_DEF) $@ > $(BUILD)/gds.log
 
-.PHONY: floorplan pdn place cts route final eco gds
+# release 2.0's routed layout, the start of the frozen check
+# It is rebuilt from the release's commit in a work tree of its own, in an
+# environment that holds only the paths, at the thread count that the
+# release ran with, and must be the layout of runs signoff-7 and release-2.0.
+BASE_COMMIT := 7f98783
+BASE_SHA256 := 3277ae0219a0857250bfbfd806f7219a141f441edf6c914ac38306a5933a05d2
+BASE_DIR := build/base_2.0
+BASE_DEF := $(BASE_DIR)/eco.def
+
+.PHONY: base
+base: $(BASE_DEF)
+
+$(BASE_DEF):
+	rm -rf $(BASE_DIR)
+	git worktree prune
+	mkdir -p $(BASE_DIR)
+	git worktree add --detach $(BASE_DIR)/tree $(BASE_COMMIT)
+	cd $(BASE_DIR)/tree && env -i PATH="$$PATH" HOME="$$HOME" $(if $(FLOW_HOME),FLOW_HOME=$(FLOW_HOME)) \
+	  make eco THREADS=8 > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
+	@found=$$(sha256sum $(BASE_DIR)/tree/build/iolite_svd/eco.def | cut -d ' ' -f 1); \
+	if [ "$$found" != "$(BASE_SHA256)" ]; then \
+	  echo "FAIL base: the layout rebuilt from $(BASE_COMMIT) has sha256 $$found, not $(BASE_SHA256)"; exit 1; fi
+	cp $(BASE_DIR)/tree/build/iolite_svd/eco.def $@
+	@echo "PASS base: the layout rebuilt from $(BASE_COMMIT) has sha256 $(BASE_SHA256)"
+
+.PHONY: floorplan pdn spares place cts route final eco gds
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
+spares: $(SPARES_DB)
 place: $(PLACE_DB) $(PLACE_DEF)
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
@@ -494,6 +528,21 @@ rotation-paths:
 	} > $(ROTATION_DIR)/rotation.tsv
 	@grep -v '^#' $(ROTATION_DIR)/rotation.tsv | cut -f 2-9,16 | column -t -s "$$(printf '\t')"
 
+# spare cells of the last layout against the table of the spare stage, and
+# their inventory with the unit nearest each one
+SPARE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SPARE_LAYOUT ?= $(ECO_DEF)
+SPARE_RUN ?= last layout
+SPARE_INVENTORY ?= $(BUILD)/spare_inventory.tsv
+
+.PHONY: check-spares spare-inventory
+check-spares: $(SPARE_LAYOUT)
+	$(PYTHON) flow/check_spares.py --table $(SPARE_TABLE) --def $(SPARE_LAYOUT) --lef $(SPARE_LEF)
+
+spare-inventory: $(SPARE_LAYOUT)
+	$(PYTHON) scripts/spare_inventory.py --def $(SPARE_LAYOUT) --table $(SPARE_TABLE) \
+	  --run "$(SPARE_RUN)" --out $(SPARE_INVENTORY)
+
 # checks on the placed design
 .PHONY: check-floorplan early
 check-floorplan: $(PLACE_DEF)
@@ -540,6 +589,7 @@ scan: $(ECO_DEF)
 	$(MAKE) -C tests/scan NETLIST=$(BUILD)/eco.v
 
 project-checks:
+	$(MAKE) check-spares
 	$(MAKE) check-slvt SLVT_LAYOUT=$(ECO_DEF)
 	$(MAKE) ir-drop IR_LAYOUT=$(ECO_DEF)
 	$(MAKE) reset-x
@@ -596,7 +646,7 @@ sources:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds handoff
+signoff: gds handoff $(BASE_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
@@ -627,7 +677,7 @@ routing-checks: $(ECO_DEF)
 # scripts/ci.sh runs the steps below in lanes side by side and counts them.
 # A step that checks a database takes it as built, so the nested calls below
 # mark it old too.
-.PHONY: check-routed equiv-last check-slvt-routed
+.PHONY: check-routed equiv-last check-slvt-routed check-spares-routed
 check-routed: $(ECO_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(ECO_DEF)
 
@@ -636,6 +686,9 @@ equiv-last: $(ECO_DEF)
 
 check-slvt-routed: $(ECO_DEF)
 	$(MAKE) -o $(ECO_DEF) check-slvt SLVT_LAYOUT=$(ECO_DEF)
+
+check-spares-routed: $(ECO_DEF)
+	$(MAKE) -o $(ECO_DEF) check-spares
 
 .PHONY: ci
 ci:

@@ -647,7 +647,11 @@ def main():
                         found.extend(reached(by_pin[(inst, output)], seen))
         return found
 
-    scan_flops = {name for name, component in design.components.items() if component.master.startswith("SDF")}
+    # spare flip-flops stay off the chains
+    spare_flops = {name for name, component in design.components.items()
+                   if component.master.startswith("SDF") and name.startswith(settings["spare_prefix"])}
+    scan_flops = {name for name, component in design.components.items()
+                  if component.master.startswith("SDF")} - spare_flops
     chain_count = int(settings["scan_chains"])
     chains = []
     stitched = set()
@@ -706,7 +710,8 @@ def main():
             faults.append(f"chain {index} ends on a synchronizer's first stage, {clean(last)}")
     checks.report("scan chains", faults,
                   f"{len(chains)} chains of " + " ".join(str(len(chain)) for chain in chains)
-                  + f" cover {len(stitched)} of {len(scan_flops)} scan flip-flops")
+                  + f" cover {len(stitched)} of {len(scan_flops)} scan flip-flops"
+                  + (f", and {len(spare_flops)} spare flip-flops stay off them" if spare_flops else ""))
 
     # output ports alone on their nets
     # A timing model gives a port that shares its driver with another port or

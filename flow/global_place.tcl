@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $columns_db
+read_db $spares_db
 read_sdc $SDC_FILE
 source $PLATFORM_DIR/setRC.tcl
 set_dont_use $dont_use_cells
@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density
 
 set lengths [stitch_scan_chains $block $scan_chains $scan_register_chain reg_clk \
-    $asynchronous_inputs $synchronizer_first_stage]
+    $asynchronous_inputs $synchronizer_first_stage $spare_prefix]
 puts "scan chain lengths: [join $lengths { }]"
 
 global_placement -incremental -timing_driven -density $place_density

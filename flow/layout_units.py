@@ -28,6 +28,7 @@ UNITS = [
 CLOCK_TREE = ("clock tree", "#000000")
 WIDE_NET_BUFFERS = ("buffers and ties of wide nets", "#c8c8c8")
 COLUMNS = ("column registers", "#ff00ff")
+SPARES = ("spare cells and their ties", "#00e000")
 
 # pins that never carry a unit's label, and the clock pins of the kit's
 # flip-flops, clock gates and SRAMs

@@ -16,7 +16,7 @@ import numpy
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, FLOW_DIR)
 from check_floorplan import clean, read_lef, read_settings, split_tcl_list  # noqa: E402
-from layout_units import (CLOCK_TREE, COLUMNS, FANOUT_LIMIT, INTERFACES, UNITS, WIDE_NET_BUFFERS, Layout,  # noqa: E402
+from layout_units import (CLOCK_TREE, COLUMNS, FANOUT_LIMIT, INTERFACES, SPARES, UNITS, WIDE_NET_BUFFERS, Layout,  # noqa: E402
                           assign_units, fail)
 
 
@@ -74,15 +74,19 @@ def main():
     if extra:
         fail(f"macros outside the banks: {', '.join(clean(name) for name in extra)}")
 
-    # cells to draw, fillers and taps left out
+    # cells to draw, fillers and taps left out, and the spares apart
     skipped = 0
     cells = {}
+    spares = {}
     for name, component in layout.components.items():
         master = component[0]
         if master in blocks:
             continue
         if re.match(r"(FILLER|TAPCELL|DECAP)", master):
             skipped += 1
+            continue
+        if name.startswith(settings["spare_prefix"]):
+            spares[name] = component
             continue
         cells[name] = component
 
@@ -126,6 +130,13 @@ def main():
                                    column_boxes[:, [2, 3]], column_boxes[:, [0, 3]]], axis=1)
     axes.add_collection(PolyCollection(column_polygons, facecolors=COLUMNS[1], edgecolors="none",
                                        antialiased=False, zorder=3))
+    if spares:
+        spare_boxes = numpy.array([box_of(component, sizes, dbu) for component in spares.values()],
+                                  dtype=float) * scale
+        spare_polygons = numpy.stack([spare_boxes[:, [0, 1]], spare_boxes[:, [2, 1]],
+                                      spare_boxes[:, [2, 3]], spare_boxes[:, [0, 3]]], axis=1)
+        axes.add_collection(PolyCollection(spare_polygons, facecolors=SPARES[1], edgecolors=SPARES[1],
+                                           linewidths=0.8, antialiased=False, zorder=3))
     axes.add_patch(Rectangle((die[0] * scale, die[1] * scale), width_um, height_um,
                              fill=False, edgecolor="black", linewidth=1.2, zorder=5))
 
@@ -196,7 +207,7 @@ def main():
 
     figure.text(0.5, 0.985, f"{layout.design} floorplan as built, {arguments.layout}", ha="center", va="top",
                 fontsize=15, fontweight="bold")
-    figure.text(0.5, 0.948, f"die {width_um:.1f} x {height_um:.1f} um, {len(cells):,} cells, "
+    figure.text(0.5, 0.948, f"die {width_um:.1f} x {height_um:.1f} um, {len(cells) + len(spares):,} cells, "
                 f"{len(macros)} SRAMs, routing not drawn", ha="center", va="top", fontsize=12)
 
     handles = [Patch(facecolor=colour, label=f"{title} ({counts.get(unit, 0):,})")
@@ -204,6 +215,8 @@ def main():
     handles.append(Patch(facecolor=CLOCK_TREE[1], label=f"{CLOCK_TREE[0]} ({counts.get(len(UNITS), 0):,})"))
     handles.append(Patch(facecolor=COLUMNS[1], label=f"{COLUMNS[0]} ({len(column_names):,})"))
     handles.append(Patch(facecolor=WIDE_NET_BUFFERS[1], label=f"{WIDE_NET_BUFFERS[0]} ({len(unreached):,})"))
+    if spares:
+        handles.append(Patch(facecolor=SPARES[1], label=f"{SPARES[0]} ({len(spares):,})"))
     figure.legend(handles=handles, loc="upper center", bbox_to_anchor=(0.5, 0.235), ncol=3, fontsize=12.5,
                   frameon=False, handlelength=1.2, columnspacing=1.5, labelspacing=0.3)
     figure.text(0.5, 0.012, "Registers and clock gates take the unit of their names. Every other cell takes the unit "
@@ -217,7 +230,7 @@ def main():
     print(f"{arguments.out}: {len(macros)} macros, {len(column_names)} column registers, "
           f"{named} cells named by unit, {len(cells) - named - len(unreached)} by their nets, "
           f"{len(unreached)} on wide nets only, {len(clock_cells)} clock buffers, "
-          f"{skipped} fillers and taps left out")
+          f"{len(spares)} spares and their ties, {skipped} fillers and taps left out")
 
 
 if __name__ == "__main__":

@@ -114,7 +114,7 @@ proc serpentine {flops} {
     return $order
 }
 
-proc stitch_scan_chains {block chain_count register_chain register_clock asynchronous_inputs name_pattern} {
+proc stitch_scan_chains {block chain_count register_chain register_clock asynchronous_inputs name_pattern spare_prefix} {
     set register_flops {}
     foreach cell [all_registers -clock [get_clocks $register_clock] -cells] {
         dict set register_flops [sta::sta_to_db_inst $cell] 1
@@ -123,8 +123,9 @@ proc stitch_scan_chains {block chain_count register_chain register_clock asynchr
     set core {}
     set register {}
     set domain {}
+    # spare flip-flops stay off the chains, with their inputs tied
     foreach inst [$block getInsts] {
-        if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]

@@ -17,6 +17,8 @@ set pdn_db $RESULTS_DIR/2_2_pdn.odb
 set floorplan_def $RESULTS_DIR/2_floorplan.def
 set columns_db $RESULTS_DIR/3_1_columns.odb
 set column_plan $RESULTS_DIR/3_1_columns.tsv
+set spares_db $RESULTS_DIR/3_1_spares.odb
+set spare_table $RESULTS_DIR/3_1_spares.tsv
 set global_place_db $RESULTS_DIR/3_2_global_place.odb
 set place_db $RESULTS_DIR/3_3_place.odb
 set place_def $RESULTS_DIR/3_place.def
@@ -133,6 +135,38 @@ set ingress_width 16.0
 set egress_width 36.0
 set column_top_margin 8.1
 set column_keepout_margin 2.7
+
+# spares: islands for metal-only changes
+# Each island holds the cells below, all LVT, with one tie cell for every
+# sixteen of their inputs, which are all tied low, and their outputs open.
+# The extra islands stand at the median place of the cells of the unit
+# they serve in release 2.0's layout (run release-2.0), in um from the
+# die's south-west corner.
+set spare_prefix spare_
+set spare_cells {
+    SDFHx1_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 4
+    NOR2x1_ASAP7_75t_L 4
+    INVx1_ASAP7_75t_L 3
+    AOI22x1_ASAP7_75t_L 2
+    OAI22x1_ASAP7_75t_L 2
+    XOR2x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 16
+set spare_pitch 25.0
+set spare_channel_islands 3
+set spare_extra_islands {
+    reg_file 137.0 164.0
+    symbol_control 137.0 129.0
+    lane0_control 128.0 54.0
+    lane1_control 188.0 57.0
+    ingress 131.0 115.0
+    egress 291.0 93.0
+}
+set spare_reach 15.0
+set spare_padding 1
 
 # placement
 set place_density 0.68

@@ -72,6 +72,7 @@ flow_lane() {
     run_step check-routed -o $build/eco.def check-routed &
     run_step equiv-last -o $build/eco.def equiv-last &
     run_step check-slvt-routed -o $build/eco.def check-slvt-routed &
+    run_step check-spares-routed -o $build/eco.def check-spares-routed &
     wait
 }
 
@@ -84,7 +85,8 @@ wait
 # A step that left no result counts as failed, and so does a result of a
 # step that this list leaves out.
 steps="sources model units-arithmetic units-update units-control place early check-floorplan
-    check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed"
+    check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed
+    check-spares-routed"
 passed=0
 failed=0
 for path in "$log_dir"/*.result; do

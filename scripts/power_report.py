@@ -12,7 +12,7 @@ import sys
 FLOW_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
 sys.path.insert(0, FLOW_DIR)
 from check_floorplan import clean, read_lef, read_settings, split_tcl_list  # noqa: E402
-from layout_units import UNITS, Layout, assign_units  # noqa: E402
+from layout_units import SPARES, UNITS, Layout, assign_units  # noqa: E402
 
 REGISTER = re.compile(r"(SDF|DFF|ASYNC|DHL|DLL)")
 GATE = re.compile(r"ICG")
@@ -91,10 +91,14 @@ def main():
     if extra:
         fail(f"{len(extra)} rows of the power table are not in the layout, first {extra[0]}")
 
+    # the spares and their ties are a unit of their own
     cells = {name: component for name, component in layout.components.items()
              if component[0] not in blocks and not FILL.match(component[0])}
+    spares = [name for name in cells if name.startswith(settings["spare_prefix"])]
+    for name in spares:
+        del cells[name]
     units = assign_units(layout, lef_pins, cells)
-    titles = [title for title, pattern, colour in UNITS] + ["clock tree", "buffers of wide nets"]
+    titles = [title for title, pattern, colour in UNITS] + ["clock tree", "buffers of wide nets", SPARES[0]]
 
     # component split, with the SRAM budget as the part of the total that no cell carries
     cell_total = sum(row[4] for row in instances.values())
@@ -139,6 +143,11 @@ def main():
             entry[2] += row[4]
         else:
             entry[3] += row[4]
+    for name in spares:
+        row = instances[clean(name)]
+        entry = by_unit[SPARES[0]]
+        entry[0] += 1
+        entry[1 if REGISTER.match(row[0]) else 3] += row[4]
     for name, row in macro_rows.items():
         for title, pattern, colour in UNITS:
             if re.match(pattern, name):
