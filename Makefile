@@ -298,7 +298,7 @@ handoff-slow handoff-fast: $(ECO_DB) $(ECO_GDS)
 handoff: handoff-slow handoff-fast
 	$(MAKE) --no-print-directory handoff-sdc columns-handoff
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	$(MAKE) --no-print-directory check-abstract
+	$(MAKE) --no-print-directory check-abstract check-lef-pins
 	@ls -l $(HANDOFF_DIR)
 
 # abstract against the keep-out and pins of the layout
@@ -307,6 +307,13 @@ ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: check-abstract
 check-abstract:
 	$(PYTHON) flow/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ECO_DEF)
+
+# pins and size of the abstract against release 2.0's, which a top places
+.PHONY: check-lef-pins
+check-lef-pins:
+	@mkdir -p $(BUILD)
+	git show $(BASE_COMMIT):release/$(TOP).lef > $(BUILD)/base_release.lef
+	$(PYTHON) flow/compare_lef_pins.py $(BUILD)/base_release.lef $(ABSTRACT_LEF)
 
 # release views
 # They are committed, and the sign-off holds them equal to the ones just
@@ -698,3 +705,47 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) $(TRIALS)
+
+# metal-only trial on the spares of a routed base
+# The base is copied into the trial's folder whenever its content changes
+# and is never built from here, so the trial reads a layout that holds still
+# while the main flow runs. METAL_BASE_DB, METAL_BASE_DEF and
+# METAL_BASE_SPARES name another base.
+METAL_DIR := build/metal_trial
+METAL_BASE_DB ?= $(ECO_DB)
+METAL_BASE_DEF ?= $(ECO_DEF)
+METAL_BASE_SPARES ?= $(SPARE_TABLE)
+METAL_COPY := $(METAL_DIR)/base/11_eco.odb $(METAL_DIR)/base/eco.def $(METAL_DIR)/base/3_1_spares.tsv
+METAL_OUTPUTS := $(METAL_DIR)/trial.odb $(METAL_DIR)/trial.def $(METAL_DIR)/trial.v
+METAL_GDS := $(METAL_DIR)/trial.gds
+METAL_CONFIG := signoff/$(TOP)_metal_trial.toml
+
+$(METAL_DIR)/base.stamp: FORCE
+	$(call stamp,metal base,$(METAL_BASE_DB) $(METAL_BASE_DEF) $(METAL_BASE_SPARES))
+
+$(METAL_COPY) &: $(METAL_DIR)/base.stamp
+	@mkdir -p $(METAL_DIR)/base
+	@for pair in $(METAL_BASE_DB):11_eco.odb $(METAL_BASE_DEF):eco.def $(METAL_BASE_SPARES):3_1_spares.tsv; do \
+	  source=$${pair%%:*}; copy=$(METAL_DIR)/base/$${pair##*:}; \
+	  test $$source -ef $$copy || cp $$source $$copy || exit 1; \
+	done
+
+$(METAL_DIR)/trial.stamp: $(METAL_COPY) FORCE
+	$(call stamp,metal trial,$(ROUTE_COMMON) flow/metal_trial.tcl flow/metal_eco.tcl $(METAL_COPY))
+
+$(METAL_OUTPUTS): export METAL_TRIAL_DIR := $(METAL_DIR)
+$(METAL_OUTPUTS) &: $(METAL_DIR)/trial.stamp
+	$(call layout,flow/metal_eco.tcl,$(METAL_DIR)/metal_eco.log)
+	@grep '^metal trial:' $(METAL_DIR)/metal_eco.log
+
+$(METAL_DIR)/gds.stamp: $(METAL_DIR)/trial.def FORCE
+	$(call stamp,metal gds,flow/gds.py $(METAL_DIR)/trial.def)
+
+$(METAL_GDS): $(METAL_DIR)/gds.stamp
+	$(PYTHON) flow/gds.py $(METAL_DIR)/trial.def $@ > $(METAL_DIR)/gds.log
+
+.PHONY: metal-trial metal-trial-check
+metal-trial: $(METAL_OUTPUTS) $(METAL_GDS)
+
+metal-trial-check: $(METAL_DIR)/trial.def $(METAL_GDS)
+	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,routing -j $(ROUTING_JOBS) --out $(METAL_DIR)/signoff
