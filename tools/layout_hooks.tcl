@@ -7,6 +7,18 @@ proc wiring_faults {} {
     return [check_wiring]
 }
 
+# names of the nets with such faults, from the check's listing
+proc wiring_fault_nets {} {
+    tee -variable listing -quiet {check_wiring -verbose}
+    set nets {}
+    foreach line [split $listing \n] {
+        if {[regexp {^[A-Z][a-z]+(?: [a-z]+)* (\S+) (?:M|V)\d+ \(} $line -> net]} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # repair of timing and limits on extracted wires, routing each round again
 proc repair_on_extracted_wires {setup_margin hold_margin rc_rules bottom_layer top_layer} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
