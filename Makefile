@@ -147,7 +147,7 @@ ROUTED_DB := $(BUILD)/9_routed.odb
 FINAL_DB := $(BUILD)/10_final.odb
 FINAL_DEF := $(BUILD)/final.def
 
-ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl tools/layout_hooks.tcl
 
 $(BUILD)/cts.stamp: $(PLACE_DB) FORCE
 	$(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(PLACE_DB))
@@ -328,9 +328,10 @@ release: handoff
 	@ls -l $(addprefix $(RELEASE_DIR)/,$(RELEASE_VIEWS))
 
 # placement script for the top
-# The hand-off copy of the column stage is generated with a DEF of the
-# power grid stage, and is checked by a run in a folder outside the
-# repository, with nothing from the flow but the kit, against the flow's plan.
+# The hand-off copies of the column and spare stages are generated with a
+# DEF of the power grid stage, and are checked by a run in a folder outside
+# the repository, with nothing from the flow but the kit, against the
+# flow's plan and spare table.
 COLUMNS_RUN ?= /tmp/$(TOP)_columns
 
 .PHONY: columns-handoff check-columns-handoff
@@ -339,17 +340,23 @@ columns-handoff: $(PDN_DB)
 	$(call layout,flow/columns_handoff.tcl,$(BUILD)/12_columns_handoff.log)
 	@tail -1 $(BUILD)/12_columns_handoff.log
 
-# The run gets an empty environment but for PATH and PLATFORM_DIR, so that
-# it cannot lean on the variables that the flow exports.
-check-columns-handoff: columns-handoff $(COLUMNS_DB)
+# The runs get an empty environment but for PATH and PLATFORM_DIR, so that
+# they cannot lean on the variables that the flow exports.
+check-columns-handoff: columns-handoff $(COLUMNS_DB) $(SPARE_TABLE)
 	rm -rf $(COLUMNS_RUN)
 	mkdir -p $(COLUMNS_RUN)
-	cp $(HANDOFF_DIR)/columns.tcl $(HANDOFF_DIR)/$(TOP)_pdn.def $(COLUMNS_RUN)/
+	cp $(HANDOFF_DIR)/columns.tcl $(HANDOFF_DIR)/spares.tcl $(HANDOFF_DIR)/$(TOP)_pdn.def $(COLUMNS_RUN)/
 	cd $(COLUMNS_RUN) && env -i PATH="$$PATH" PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log columns.log columns.tcl > /dev/null \
 	  || { tail -30 $(COLUMNS_RUN)/columns.log; exit 1; }
 	$(PYTHON) flow/compare_columns.py $(COLUMNS_RUN)/$(TOP)_columns.tsv $(BUILD)/3_1_columns.tsv \
 	  --log $(COLUMNS_RUN)/columns.log --def $(COLUMNS_RUN)/$(TOP)_columns.def
+	cd $(COLUMNS_RUN) && env -i PATH="$$PATH" PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log spares.log spares.tcl > /dev/null \
+	  || { tail -30 $(COLUMNS_RUN)/spares.log; exit 1; }
+	$(PYTHON) flow/compare_spares.py $(COLUMNS_RUN)/$(TOP)_spares.tsv $(SPARE_TABLE) \
+	  --log $(COLUMNS_RUN)/spares.log --def $(COLUMNS_RUN)/$(TOP)_spares.def \
+	  --columns-def $(COLUMNS_RUN)/$(TOP)_columns.def
 
 # hand-off SDC and the checks of the hand-off timing views
 # The targets name no layout file as a prerequisite, so that they never
@@ -716,7 +723,7 @@ METAL_BASE_DB ?= $(ECO_DB)
 METAL_BASE_DEF ?= $(ECO_DEF)
 METAL_BASE_SPARES ?= $(SPARE_TABLE)
 METAL_COPY := $(METAL_DIR)/base/11_eco.odb $(METAL_DIR)/base/eco.def $(METAL_DIR)/base/3_1_spares.tsv
-METAL_OUTPUTS := $(METAL_DIR)/trial.odb $(METAL_DIR)/trial.def $(METAL_DIR)/trial.v
+METAL_OUTPUTS := $(METAL_DIR)/trial.odb $(METAL_DIR)/trial.def $(METAL_DIR)/trial.v $(METAL_DIR)/used_spares.tsv
 METAL_GDS := $(METAL_DIR)/trial.gds
 METAL_CONFIG := signoff/$(TOP)_metal_trial.toml
 
@@ -748,4 +755,6 @@ $(METAL_GDS): $(METAL_DIR)/gds.stamp
 metal-trial: $(METAL_OUTPUTS) $(METAL_GDS)
 
 metal-trial-check: $(METAL_DIR)/trial.def $(METAL_GDS)
+	$(PYTHON) flow/check_spares.py --table $(METAL_DIR)/base/3_1_spares.tsv --def $(METAL_DIR)/trial.def \
+	  --lef $(SPARE_LEF) --used $(METAL_DIR)/used_spares.tsv
 	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,routing -j $(ROUTING_JOBS) --out $(METAL_DIR)/signoff

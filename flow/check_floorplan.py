@@ -647,9 +647,13 @@ def main():
                         found.extend(reached(by_pin[(inst, output)], seen))
         return found
 
-    # spare flip-flops stay off the chains
+    # Unused spare flip-flops, whose clock is still on a tie cell, stay off
+    # the chains. A spare that a change clocks must join one.
+    tie_nets = {net for net, connections in design.nets.items()
+                if any(inst != "PIN" and design.components[inst].master.startswith("TIE") for inst, pin in connections)}
     spare_flops = {name for name, component in design.components.items()
-                   if component.master.startswith("SDF") and name.startswith(settings["spare_prefix"])}
+                   if component.master.startswith("SDF") and name.startswith(settings["spare_prefix"])
+                   and by_pin.get((name, "CLK")) in tie_nets}
     scan_flops = {name for name, component in design.components.items()
                   if component.master.startswith("SDF")} - spare_flops
     chain_count = int(settings["scan_chains"])
@@ -680,7 +684,10 @@ def main():
         chains.append(order)
     register_chain = int(settings["scan_register_chain"])
     core_lengths = [len(chain) for index, chain in enumerate(chains) if index != register_chain]
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+    # each spare register that a change stitches in may lengthen one chain
+    used_spares = {name for name, component in design.components.items()
+                   if component.master.startswith("SDF") and name.startswith(settings["spare_prefix"])} - spare_flops
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1 + len(used_spares):
         faults.append(f"core chains are uneven, {min(core_lengths)} to {max(core_lengths)}")
     if stitched != scan_flops:
         faults.append(f"{len(scan_flops - stitched)} scan flip-flops on no chain")
@@ -711,7 +718,7 @@ def main():
     checks.report("scan chains", faults,
                   f"{len(chains)} chains of " + " ".join(str(len(chain)) for chain in chains)
                   + f" cover {len(stitched)} of {len(scan_flops)} scan flip-flops"
-                  + (f", and {len(spare_flops)} spare flip-flops stay off them" if spare_flops else ""))
+                  + (f", and {len(spare_flops)} unused spare flip-flops stay off them" if spare_flops else ""))
 
     # output ports alone on their nets
     # A timing model gives a port that shares its driver with another port or

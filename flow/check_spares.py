@@ -87,7 +87,21 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="layout to check")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF of the spares' masters")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", help="spares that a change uses: instance, pin and net on each line")
     args = parser.parse_args()
+
+    # pins of the spares that a change rewired, with their new nets
+    used = {}
+    if args.used:
+        with open(args.used) as listing:
+            header = listing.readline().rstrip("\n").split("\t")
+            if header != ["instance", "pin", "net"]:
+                sys.exit(f"FAIL spares: {args.used} does not start with instance, pin and net")
+            for number, line in enumerate(listing, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    sys.exit(f"FAIL spares: {args.used}:{number} is not an instance, a pin and a net")
+                used[fields[0], fields[1]] = fields[2]
 
     rows = []
     with open(args.table) as table:
@@ -126,10 +140,22 @@ def main():
             faults.append(f"{name}: not placed by the spare stage")
 
     # connections: each tie drives inputs of its own island's spares only,
-    # and no spare output reaches a net
+    # and no spare output reaches a net, but for the pins that a change uses
     island_of = {name: row["island"] for name, row in expected.items()}
+    for (instance, pin), net in used.items():
+        if instance not in expected:
+            faults.append(f"{instance}/{pin}: the change names no spare")
+    changed_nets = set(used.values())
+    found = set()
     tied = set()
     for net, connections in nets.items():
+        if net in changed_nets:
+            for instance, pin in connections:
+                if instance in expected and (instance, pin) not in used:
+                    faults.append(f"{net}: joins {instance}/{pin}, which the change does not name")
+                elif (instance, pin) in used:
+                    found.add((instance, pin))
+            continue
         drivers = []
         for instance, pin in connections:
             if instance == "PIN":
@@ -137,6 +163,9 @@ def main():
                 continue
             if instance not in expected:
                 faults.append(f"{net}: joins {instance}/{pin} to a spare")
+                continue
+            if (instance, pin) in used:
+                faults.append(f"{instance}/{pin}: on {net}, not on {used[instance, pin]}")
                 continue
             master = expected[instance]["master"]
             direction = pins.get(master, {}).get(pin, {}).get("direction")
@@ -156,10 +185,12 @@ def main():
             faults.append(f"{net}: spans islands {', '.join(sorted(islands))}")
     for name, row in expected.items():
         for pin, entry in pins.get(row["master"], {}).items():
-            if entry["use"] in ("POWER", "GROUND") or entry["direction"] != "INPUT":
+            if entry["use"] in ("POWER", "GROUND") or entry["direction"] != "INPUT" or (name, pin) in used:
                 continue
             if (name, pin) not in tied:
                 faults.append(f"{name}/{pin}: not on a tie")
+    for instance, pin in sorted(set(used) - found):
+        faults.append(f"{instance}/{pin}: not on {used[instance, pin]}")
 
     spares = sum(1 for row in rows if not row["master"].startswith("TIE"))
     ties = len(rows) - spares
@@ -170,8 +201,10 @@ def main():
         if len(faults) > 40:
             print(f"  and {len(faults) - 40} more")
         sys.exit(f"FAIL spares: {len(faults)} faults in {args.def_path} against {args.table}")
+    changed = len({instance for instance, pin in used})
     print(f"PASS spares: {spares} spares and {ties} ties of {islands} islands in {args.def_path} "
-          f"in their places, inputs on their ties and outputs open")
+          f"in their places, " + (f"{changed} used as the change gives and the others with " if used else "")
+          + "inputs on their ties and outputs open")
 
 
 if __name__ == "__main__":

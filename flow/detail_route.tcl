@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
+source $::env(LAYOUT_HOOKS)
 file mkdir $RESULTS_DIR $REPORTS_DIR
 
 read_lef $tech_lef
@@ -84,6 +85,27 @@ for {set pass 1} {$violations > 0 && $pass <= $route_repair_passes} {incr pass} 
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets $repaired
     set violations [route_violations $REPORTS_DIR/9_route_check.rpt]
     puts "router violations after repair pass $pass: $violations"
+}
+
+# rings
+# The router's own check passes a net whose wires close a ring, which the
+# wiring check of the fill stage fails, so such a net is routed again alone.
+for {set pass 1} {$violations == 0 && $pass <= $route_repair_passes} {incr pass} {
+    set faulty [wiring_fault_nets]
+    if {$faulty eq {}} {
+        break
+    }
+    foreach name $faulty {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "wiring pass $pass: [llength $faulty] nets routed again, [join [lrange $faulty 0 9] { }]"
+    detailed_route -output_drc $REPORTS_DIR/9_route_drc_wiring_$pass.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets $faulty
+    set violations [route_violations $REPORTS_DIR/9_route_check.rpt]
+    puts "router violations after wiring pass $pass: $violations"
 }
 
 write_db $routed_db

@@ -156,6 +156,17 @@ foreach {role master pins} $trial_cells {
     }
 }
 
+# the spares' new connections, for the check of the spares after routing
+set listing [open $trial_dir/used_spares.tsv w]
+puts $listing "instance\tpin\tnet"
+foreach {role master pins} $trial_cells {
+    set inst [dict get $chosen $role]
+    foreach {pin name} $pins {
+        puts $listing "[$inst getName]\t$pin\t[[dict get $nets $name] getName]"
+    }
+}
+close $listing
+
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -139,6 +139,8 @@ set column_keepout_margin 2.7
 # spares: islands for metal-only changes
 # Each island holds the cells below, all LVT, with one tie cell for every
 # sixteen of their inputs, which are all tied low, and their outputs open.
+# Two XOR2 give a two-bit compare in one island. A NAND2 or NOR2 with its
+# inputs joined stands in for a fourth inverter, so one buffer is enough.
 # The extra islands stand at the median place of the cells of the unit
 # they serve in release 2.0's layout (run release-2.0), in um from the
 # die's south-west corner.
@@ -150,8 +152,8 @@ set spare_cells {
     INVx1_ASAP7_75t_L 3
     AOI22x1_ASAP7_75t_L 2
     OAI22x1_ASAP7_75t_L 2
-    XOR2x1_ASAP7_75t_L 1
-    BUFx2_ASAP7_75t_L 2
+    XOR2x1_ASAP7_75t_L 2
+    BUFx2_ASAP7_75t_L 1
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_loads 16

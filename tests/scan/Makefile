@@ -40,20 +40,22 @@ $(CELLS)/models.txt: $(KIT_MODELS)
 	done
 	@ls $(CELLS)/*.v > $@
 
-# spare flip-flops, off the chains until a metal change stitches one in
+# Unused spare flip-flops, with the clock on their island's tie, stay off
+# the chains. A spare that a change clocks counts as any other flip-flop.
 SPARE_PREFIX ?= spare_
+UNUSED_SPARE := $(SCAN_FLOP)\s+$(SPARE_PREFIX)\S+\s+\(\.CLK\($(SPARE_PREFIX)\S+_tie[0-9]+_low\)
 
 # Every flip-flop but the spares must be a scan flip-flop, and the longest
 # chain that is looked for is twice an even share.
 $(BUILD)/scan.log: FORCE $(CELLS)/models.txt
 	@test -f $(NETLIST_PATH) || { echo "FAIL scan: no netlist $(NETLIST)"; exit 1; }
 	@{ cat $(CELLS)/models.txt; printf '%s\n' $(MACRO_MODELS) $(NETLIST_PATH) $(BENCH); } > $(BUILD)/netlist.f
-	@spares=$$(grep -cE '$(SCAN_FLOP)\s+$(SPARE_PREFIX)' $(NETLIST_PATH)); \
+	@spares=$$(grep -cE '$(UNUSED_SPARE)' $(NETLIST_PATH)); \
 	flops=$$(($$(grep -cE '$(SCAN_FLOP)' $(NETLIST_PATH)) - spares)); \
 	others=$$(grep -cE '$(OTHER_FLOP)' $(NETLIST_PATH)); \
 	test $$flops -gt 0 || { echo "FAIL scan: $(NETLIST) has no scan flip-flop"; exit 1; }; \
 	test $$others -eq 0 || { echo "FAIL scan: $(NETLIST) has $$others flip-flops without scan"; exit 1; }; \
-	echo "scan: $$spares spare flip-flops stay off the chains"; \
+	echo "scan: $$spares unused spare flip-flops stay off the chains"; \
 	longest=$$((2 * flops / ($(CHAINS) - 1) + 64)); \
 	cd $(BUILD) && $(call simulate,$(BUILD)/netlist.f,tb_scan,$(SEED),+flops=$$flops +max_length=$$longest +seed=$(SEED),$@)
 	@grep -h '^chain \|^PASS' $@
