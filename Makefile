@@ -757,4 +757,4 @@ metal-trial: $(METAL_OUTPUTS) $(METAL_GDS)
 metal-trial-check: $(METAL_DIR)/trial.def $(METAL_GDS)
 	$(PYTHON) flow/check_spares.py --table $(METAL_DIR)/base/3_1_spares.tsv --def $(METAL_DIR)/trial.def \
 	  --lef $(SPARE_LEF) --used $(METAL_DIR)/used_spares.tsv
-	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,routing -j $(ROUTING_JOBS) --out $(METAL_DIR)/signoff
+	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,routing,lvs -j $(ROUTING_JOBS) --out $(METAL_DIR)/signoff

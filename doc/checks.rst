@@ -49,12 +49,24 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
      - keep-out open up to M3, OVERLAP footprint of the outline less the keep-out, pins on their edges and layers, supplies on M9
    * - placement script
      - ``make check-columns-handoff``
-     - the generated script and the DEF of the power grid stage, in an empty folder
-     - the flow's column plan, register for register
+     - the generated column and spare scripts and the DEF of the power grid stage, in an empty folder
+     - the flow's column plan, register for register, and its spare table, cell for cell
    * - output nets
      - ``python3 flow/check_floorplan.py --def FILE``
      - a routed DEF
      - every output port alone on its net with one driver
+   * - spare cells
+     - ``make check-spares``
+     - the routed DEF and the table of the spare stage
+     - every spare and tie on its site, of its master, inputs on its island's ties and outputs open
+   * - base layout
+     - ``make base``
+     - release 2.0's commit, in a work tree of its own
+     - the rebuilt layout's sha256 is release 2.0's
+   * - abstract pins
+     - ``make check-lef-pins``
+     - the hand-off LEF and release 2.0's committed LEF
+     - the same size, and every pin with the same direction, use, layer and shapes, in the same order
 
 SLVT share
 ----------
@@ -149,12 +161,28 @@ The testbench ``tests/scan/tb_scan.sv`` runs a netlist whose scan chains are sti
 It drives an independent random bit stream into each of the 16 ``scan_in`` pins for twice the longest expected chain, and records ``scan_out``.
 For each chain it finds the single delay at which a 64-bit window of ``scan_out`` repeats ``scan_in``, either as it is or inverted, since the SDFH scan flip-flops of ASAP7 have only an inverting output.
 Every later bit of ``scan_out`` must then equal ``scan_in`` at that delay, and the delay gives the chain's length.
-The lengths must add up to the number of scan flip-flops in the netlist, and the netlist must hold no flip-flop without scan.
+The lengths must add up to the number of scan flip-flops in the netlist less the spare registers, which are counted apart, and the netlist must hold no flip-flop without scan.
 The run prints each chain's length and whether it inverts.
 
 The default netlist is ``build/iolite_svd/eco.v``, the last of the layout, and ``NETLIST`` names another.
 The check does not test capture, fault coverage or the timing of shift, which the sign-off timing check covers in mode ``shift``.
 Chain order and balance are held by the floorplan check.
+
+Spare cells
+-----------
+
+``flow/check_spares.py`` reads the table that the spare stage writes, the routed DEF and the cell LEF of the spares.
+It fails if a spare or tie of the table is missing, moved, turned, resized or no longer fixed, if a cell with the spare prefix is not in the table, if any spare input is off a tie net, or if a tie net reaches a port, a cell outside the spares, a spare output or another island.
+Spare outputs must stay on no net, so a routed layout passes only while every spare is unused.
+After a metal-only change the change's own table replaces the stage's for the spares that it uses.
+
+Base layout
+-----------
+
+``make base`` checks out release 2.0's commit, 7f98783, into a work tree of its own under ``build/base_2.0``, and builds it to the ECO stage with an environment that holds only the paths, at the eight threads that the release ran with.
+It fails unless the routed DEF's sha256 is 3277ae0219a0857250bfbfd806f7219a141f441edf6c914ac38306a5933a05d2, the layout of runs signoff-7 and release-2.0, and then copies that DEF to ``build/base_2.0/eco.def``, the start of the sign-off's frozen check.
+``make signoff`` builds it first.
+The target needs the repository's history, so it does not run in a clone without it.
 
 Clock skew and insertion
 ------------------------
@@ -257,6 +285,24 @@ Seen to fail
    * - output nets
      - the routed DEF of flow-3
      - FAIL, 214 output ports share their net (run handoff-2)
+   * - spare cells
+     - the routed DEF of run flow-7 with spare ``spare_b00_0_02`` moved one site east
+     - FAIL, 1 fault, the spare is not at its place
+   * - spare cells
+     - the same DEF with ``spare_b00_0_03`` turned from NAND2x1 into NAND2x2
+     - FAIL, 1 fault, the master changed
+   * - spare cells
+     - the same DEF with ``spare_b00_0_05`` removed
+     - FAIL, 1 fault, the spare is removed
+   * - spare cells
+     - the same DEF with the output of ``spare_b00_0_05`` on its island's tie net
+     - FAIL, 1 fault, a spare output is connected
+   * - placement script
+     - the flow's spare table with ``spare_b06_1_19`` one site east
+     - FAIL, 1 difference from the flow's 1,679 spares and ties
+   * - abstract pins
+     - release 2.0's LEF with the shape of ``in_valid`` one M4 track higher
+     - FAIL, 1 difference, the shapes of ``in_valid``
    * - CI step count
      - a copy of ``scripts/ci.sh`` whose list of steps leaves out ``routing-checks``, run with a stand-in for make that passes every step
      - FAIL, 15 passed and 1 failed: the step ran but is not in the list of steps

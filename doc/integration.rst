@@ -32,9 +32,9 @@ Views
    * - Constraints by mode and corner
      - ``make handoff``
      - ``build/iolite_svd/handoff/func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
-   * - Placement script and its database
+   * - Placement scripts and their database
      - ``make handoff``
-     - ``build/iolite_svd/handoff/columns.tcl``, ``iolite_svd_pdn.def``
+     - ``build/iolite_svd/handoff/columns.tcl``, ``spares.tcl``, ``iolite_svd_pdn.def``
 
 The views come from the database of the ECO stage, the last of the flow, and the files in ``build/iolite_svd/handoff`` are written again by every ``make handoff``.
 The three views in ``release/`` are generated files, each opening with the command that made it.
@@ -307,15 +307,27 @@ In release 2.0 the keep-out spans x = 145.267 to 185.267 um, and the footprint i
 Placement script
 ----------------
 
-The placement script ``columns.tcl`` places the residual, vector and accumulator registers of both lanes in bit-ordered columns, as the block's flow does before global placement.
-It runs on its own in the layout tool or in OpenROAD, on ``iolite_svd_pdn.def``, which holds the netlist, the floorplan and the power grid, and it reads only the ASAP7 LEFs of the platform that ``PLATFORM_DIR`` names.
-With both files in the working folder::
+The placement script is a pair of scripts that the top runs in this order before its own global placement, as the block's flow does.
+``columns.tcl`` places the residual, vector and accumulator registers of both lanes in bit-ordered columns, and ``spares.tcl`` then places the 73 islands of spare cells with their tie cells around them.
+Each runs on its own in the layout tool or in OpenROAD and reads only the ASAP7 LEFs of the platform that ``PLATFORM_DIR`` names.
+``columns.tcl`` reads ``iolite_svd_pdn.def``, which holds the netlist, the floorplan and the power grid, and ``spares.tcl`` reads the DEF that ``columns.tcl`` writes.
+With ``iolite_svd_pdn.def`` and both scripts in the working folder::
 
     PLATFORM_DIR=/path/to/asap7 openroad -exit -no_splash columns.tcl
+    PLATFORM_DIR=/path/to/asap7 openroad -exit -no_splash spares.tcl
 
-It writes the plan, ``iolite_svd_columns.tsv``, with the instance, lane, bus, bit, column, position and orientation of each register, and ``iolite_svd_columns.def``, in which the 4,798 column registers are fixed (2,399 in release 1).
-The environment variables ``PDN_DEF``, ``COLUMN_PLAN`` and ``COLUMNS_DEF`` replace the three file names.
-The script is generated from the flow's column stage and its settings, and ``make check-columns-handoff`` runs it in an empty folder and compares its plan with the flow's, register for register (run handoff-4).
+``columns.tcl`` writes the plan, ``iolite_svd_columns.tsv``, with the instance, lane, bus, bit, column, position and orientation of each register, and ``iolite_svd_columns.def``, in which the 4,798 column registers are fixed (2,399 in release 1).
+``spares.tcl`` writes ``iolite_svd_spares.def``, in which the 1,460 spares and 219 tie cells are fixed as well, and the table ``iolite_svd_spares.tsv`` with the instance, island, cell, position and orientation of each and the point of its island.
+Every spare input is tied low through a tie cell of its island, every spare output is left open, and the supply pins are connected to ``VDD`` and ``VSS``.
+
+The top must keep the spares and ties where the script places them and leave them untouched.
+Its repair and timing steps must not remove, resize, move or buffer them, nor change their tie nets, because a later metal-only change connects them where they stand.
+The script marks the cells and the tie nets so that repair leaves them alone, but a DEF does not carry that mark, so a top that reads ``iolite_svd_spares.def`` into a new session must mark them again.
+
+The environment variables ``PDN_DEF``, ``COLUMN_PLAN`` and ``COLUMNS_DEF`` replace the three file names of ``columns.tcl``, and ``COLUMNS_DEF``, ``SPARE_TABLE`` and ``SPARES_DEF`` those of ``spares.tcl``.
+Both scripts are generated from the flow's column and spare stages and their settings by ``make columns-handoff``.
+``make check-columns-handoff`` runs them in an empty folder and compares the plan with the flow's, register for register (run handoff-4).
+It then compares the spare table with the flow's row for row, and the places and orientations in ``iolite_svd_spares.def`` with the table.
 
 Clocks and resets
 -----------------

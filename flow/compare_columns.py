@@ -44,7 +44,7 @@ def placed_count(path):
 
 
 # fixed components of a DEF, as name: (x, y, orientation) in database units
-def read_components(path):
+def read_components(path, fail=fail):
     components = {}
     units = None
     inside = False
