@@ -311,3 +311,54 @@ The figures of the failing cases are the review's estimates, and the last column
      - minor
      - The specification uses 8,282.
      - ``update_cycles`` 8,296 = 8,282 + 14 (run flow-5)
+
+Spare cells of release 2.1
+--------------------------
+
+The plan for spare cells was reviewed against the requirements, the architecture (section Spare cells and metal-only changes), the specification and the floorplan, on release 2.0's layout, on the first layout with the spares (run flow-7) and on the trial change of run eco-trial-1.
+The review hunted faults from the commonest cases and stopped at four serious ones and one moderate one, since it found no fifth serious fault.
+It found that the sign-off takes the tied spares as intended: structure finds nothing, no register counts as unclocked, equivalence leaves no point unproved and power annotates every pin (run flow-7).
+It also found that the typical fixes fit one island: a sticky flag with a write-1-to-clear and its read-back needs one register and about eight gates beside the register file, and one more term in a clock gate's enable needs one or two gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every spare register has its scan enable and scan input on its island's tie, and the floorplan check and the scan test set aside every register whose name starts with ``spare_``, used or not. The trial change clocks a spare register and drives its data input, and both checks still passed, so a working register would sit outside scan against the full scan of the requirements.
+     - serious
+     - Both checks set aside only a spare register whose clock is still on its island's tie. A spare that a change clocks counts as any other scan register, so the change must stitch it into a chain by metal (scan enable on ``scan_en``, scan input and output spliced into a nearby hop), or fail. The chain balance allows one register more for each such spare. Stitching all 146 spare registers in the base was not taken, because it would add them to the clock tree as live sinks, while the architecture gives a spare its clock by metal.
+     - ``make check-floorplan`` and ``make scan`` pass on the base (run signoff-8) and fail on the trial change, whose register is off the chains (run eco-trial-1)
+   * - S2
+     - Every check of function compares with the frozen RTL: the sign-off's rtl check, the equivalence of the last netlist (``make equiv-last``) and the four-state reset test on the synthesized netlist, which holds no spare. A fix that changes what a port or register sees therefore fails them, and its new register, whose reset comes from logic, is never simulated from X.
+     - serious
+     - A released metal change carries its RTL and testbench change as a patch in ``eco/`` that make applies to a copy, with a sign-off configuration of its own at the same limits, a ``[frozen]`` table against its base and a whole run, and with the reset test and the scan test on its netlist (:doc:`integration`, rules of a metal-only change). The trial is not released and carries no patch.
+     - open: the next metal change's own sign-off. The trial ran frozen, routing and lvs only, and its record lists what was not run (run eco-trial-1)
+   * - S3
+     - The kit's deck sees only part of a change's new metal: each sign-off run draws 130 of the die's 646 windows, and the trial's 11 rerouted nets cross four windows around the register file. The trial's configuration also left out lvs, which finds a tie net that a change left open or split.
+     - serious
+     - The trial's comparison runs lvs beside frozen and routing. A released change runs drc with further seeds until every window that a rerouted net crosses has been drawn, and its record names the seed that drew each (:doc:`integration`).
+     - lvs on the trial's GDS (run eco-trial-1); the windows of a released change stay open for that change
+   * - S4
+     - The hand-off placement script places the column registers only, on the DEF of the power grid stage, so a top that places the block from these views gets none of the 1,460 spares and 219 ties, while the hand-off netlist holds them all. ``make check-columns-handoff`` compared the column registers only, and passed.
+     - serious
+     - A second hand-off script, generated from the spare stage line for line, places the islands on the columns script's DEF, and the integration notes say that the top must keep them in place and untouched.
+     - ``make check-columns-handoff``, which also compares every spare and tie with the flow's spare table (run handoff-5)
+   * - S5
+     - ``make check-spares`` holds every spare input to its tie and every output open, so it fails on every metal change by design (38 faults on the trial), and it cannot tell a change that used its spares as planned from one that left a used pin on its tie.
+     - moderate
+     - The check takes the list of pins that a change uses, with their nets, which the change's stage writes. It holds the listed pins to their nets and every other spare pin as before.
+     - ``make metal-trial-check``, which passes with the trial's list and fails with one used pin left out of it (run eco-trial-1)
+
+Lesser findings, not counted:
+
+* The plan counted about 75 islands and four ties an island, while an island's inputs need three ties at 16 each. The layout has 73 islands (49 on the grid, 18 in the channels and 6 extra) with 219 ties.
+* Six islands stand in the channel of the U0 and V0 pair, because the extra islands of the register file, symbol control and ingress fall within about 6 um of the channel's own islands.
+* The extra islands' points are release 2.0's medians written into the settings, and nothing holds them to their units if the RTL or the flow changes.
+* A compare of two 5-bit registers needs five XOR terms, and needed two islands while an island held one XOR2. An island now holds two (run flow-8).
+* The spare stage runs before global placement, so most cells moved from release 2.0, and release 2.0's figures in the integration notes were measured again at 2.1.

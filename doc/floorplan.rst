@@ -417,10 +417,72 @@ Across the keep-out's north edge the two M3 guides lie in the gcell row that the
 The global route of run flow-6 ends with no gcell edge short of tracks, and 485 edges dip into the reserve of the layer adjustments.
 Its tightest area lies at the pins of V1 just above the band, at (202.9, 100.3) um, where the demand is 120% of what detailed routing can carry, and detailed routing ends without a violation.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a functional fix found after the base layers are made needs new metal masks only.
+The spares stand in islands, placed by ``flow/spares.tcl`` after the column registers are fixed and before global placement, from the table under ``spares`` in ``flow/settings.tcl``.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1
+     - 2
+     - a register of the kind that the design's registers are after the scan swap, with an inverting output only
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - enables, compares and set or clear terms
+   * - INVx1
+     - 3
+     - polarity, and the true output of a spare register
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - two-way selects and sum-of-products terms, since the kit has no multiplexer
+   * - XOR2x1
+     - 2
+     - a two-bit compare or a parity term
+   * - BUFx2
+     - 1
+     - a new load on a long net
+   * - TIELOx1
+     - 3
+     - ties, one for every 16 spare inputs
+
+All spares are LVT, so the SLVT share can only fall.
+Every spare input, the register's clock, data, scan input and scan enable among them, is tied low through a tie cell of its own island, and every spare output is left open.
+A spare register therefore holds no clock until a metal change gives it one, and it stays off the scan chains.
+
+The islands lie on a 25 um grid over the logic band, starting half a pitch in from the core's south-west corner, with three more in each SRAM channel at a sixth, a half and five sixths of the row's height.
+A grid point in the keep-out or on S is dropped.
+Six extra islands stand beside the units whose control a fix most often changes, at the median place of that unit's cells in release 2.0's layout: the register file, symbol control, the control of each lane, ingress and egress.
+Each spare is placed on the free site nearest its island's point, at most 15 um away, with one free site on each side, and no spare overlaps a macro with its halo, the keep-out, a tap or a column register.
+The spares are fixed and marked dont_touch, with their tie nets, so that repair, the clock tree, the timing ECO and fill leave them alone.
+
+.. list-table:: Spares of run flow-8
+   :header-rows: 1
+
+   * - Islands
+     - Spares
+     - Ties
+     - Area
+   * - 49 on the band's grid, 18 in the channels, 6 extra, 73 in all
+     - 1,460, of which 146 registers
+     - 219
+     - 196.9 um², 0.33% of the core
+
+A NAND2 or NOR2 with its inputs joined serves as a fourth inverter of an island.
+
+``make check-spares`` compares the spares of the routed DEF with the table that the stage writes (``3_1_spares.tsv``): every spare and tie is present, on its site and in its orientation, fixed, of its master, with every input on a tie net of its island and no output on any net.
+``make spare-inventory`` lists each spare with its island, cell, place and the unit of the nearest logic cell, which ``runs/spares-2.1.tsv`` holds for release 2.1.
+
 Scan chains
 -----------
 
 Every flip-flop is swapped for its scan twin right after the floorplan, with its scan enable on ``scan_en``.
+The spare registers come later and stay off the chains.
 The twins have an inverting output only, so a chain inverts the data at every stage.
 After the first global placement the flip-flops are stitched into 16 chains by location.
 Chain 15 holds the flip-flops clocked by ``reg_clk``.
@@ -455,6 +517,6 @@ Checks
    * - column registers
      - every register of the plan is fixed on its planned site and orientation inside its lane's slice, bits follow in order north and then east, and no register that the names select is left out of the plan
    * - scan chains
-     - 16 chains run from ``scan_in[N]`` to ``scan_out[N]`` through every scan flip-flop once, chains 0 to 14 differ by one at most, and none ends on a synchronizer's first stage
+     - 16 chains run from ``scan_in[N]`` to ``scan_out[N]`` through every scan flip-flop but the spares once, chains 0 to 14 differ by one at most, and none ends on a synchronizer's first stage
    * - output nets
      - on a routed DEF only, every output port is alone on its net with one driver

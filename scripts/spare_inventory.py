@@ -98,6 +98,16 @@ def main():
     for unit, count in by_unit.most_common():
         print(f"  {unit:<28}{count:>4}")
     print(f"nearest logic cell: median {numpy.median(distance):.2f} um, largest {distance.max():.2f} um")
+    # reach of the islands from each unit's cells
+    island_points = numpy.array(sorted({(float(row["island_x"]), float(row["island_y"])) for row in rows}))
+    reach = numpy.sqrt(((points[:, None, :] - island_points[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+    print("distance from a unit's cells to the nearest island point (um):")
+    print(f"  {'unit':<28}{'cells':>8}{'median':>8}{'95%':>8}{'largest':>9}")
+    for unit, (title, pattern, colour) in enumerate(UNITS):
+        found = reach[point_labels == unit]
+        if len(found):
+            print(f"  {title:<28}{len(found):>8}{numpy.median(found):>8.1f}{numpy.percentile(found, 95):>8.1f}"
+                  f"{found.max():>9.1f}")
     areas = collections.Counter()
     for row in rows:
         width, height = sizes[row["master"]]
