@@ -138,6 +138,19 @@ foreach clock [list $core_clock $register_clock] {
     }
     dict set domain_registers $clock $cells
 }
+
+# spare registers with their clock still tied belong to no group
+set clocked {}
+foreach cell $registers {
+    set name [get_full_name $cell]
+    if {[string match "${spare_prefix}*" $name] && ![dict exists $domain_registers $core_clock $name]
+            && ![dict exists $domain_registers $register_clock $name]} {
+        continue
+    }
+    lappend clocked $cell
+}
+puts "slack: [expr {[llength $registers] - [llength $clocked]}] unused spare registers set aside"
+set registers $clocked
 set core_registers [dict values [dict get $domain_registers $core_clock]]
 set port_registers [dict values [dict get $domain_registers $register_clock]]
 foreach {label cells} [list "lane registers" $lane_registers SRAMs $srams "$register_clock registers" $port_registers] {
