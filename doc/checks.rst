@@ -300,6 +300,9 @@ Seen to fail
    * - placement script
      - the flow's spare table with ``spare_b06_1_19`` one site east
      - FAIL, 1 difference from the flow's 1,679 spares and ties
+   * - base layout
+     - ``make base`` with ``BASE_SHA256`` set to 64 zeros and a folder of its own
+     - FAIL, the layout rebuilt from 7f98783 has sha256 3277ae02..., not the zeros
    * - abstract pins
      - release 2.0's LEF with the shape of ``in_valid`` one M4 track higher
      - FAIL, 1 difference, the shapes of ``in_valid``

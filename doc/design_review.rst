@@ -333,7 +333,7 @@ It also found that the typical fixes fit one island: a sticky flag with a write-
      - Every spare register has its scan enable and scan input on its island's tie, and the floorplan check and the scan test set aside every register whose name starts with ``spare_``, used or not. The trial change clocks a spare register and drives its data input, and both checks still passed, so a working register would sit outside scan against the full scan of the requirements.
      - serious
      - Both checks set aside only a spare register whose clock is still on its island's tie. A spare that a change clocks counts as any other scan register, so the change must stitch it into a chain by metal (scan enable on ``scan_en``, scan input and output spliced into a nearby hop), or fail. The chain balance allows one register more for each such spare. Stitching all 146 spare registers in the base was not taken, because it would add them to the clock tree as live sinks, while the architecture gives a spare its clock by metal.
-     - ``make check-floorplan`` and ``make scan`` pass on the base (run signoff-8) and fail on the trial change, whose register is off the chains (run eco-trial-1)
+     - ``make scan`` and the floorplan check pass on the base (runs release-2.1 and ci-7) and fail on the trial change, whose register is off the chains (run eco-trial-1)
    * - S2
      - Every check of function compares with the frozen RTL: the sign-off's rtl check, the equivalence of the last netlist (``make equiv-last``) and the four-state reset test on the synthesized netlist, which holds no spare. A fix that changes what a port or register sees therefore fails them, and its new register, whose reset comes from logic, is never simulated from X.
      - serious

@@ -3,7 +3,8 @@ Integration notes
 
 ``iolite_svd`` is delivered as a flat ASAP7 hard macro with its views, for the baseband top of the tri-band chip, which carries three copies, one per radio.
 Release 2.0 has two update lanes (``LANES`` = 2) in a die of 330.534 x 184.680 um, against one lane in a die of 297.108 x 166.050 um in releases 1.0 and 1.1.
-The figures on this page are those of release 2.0 unless a release 1 run is named.
+Release 2.1 keeps release 2.0's RTL, function, outline and abstract, and adds spare cells to the base layers for metal-only changes.
+Figures on this page name their run: signoff-8, release-2.1 and handoff-5 are release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
 
 Views
 -----
@@ -44,6 +45,98 @@ The views of release 2.0 were written by ``make signoff`` in run signoff-7 from 
 Every output port is driven by a buffer or an inverter that drives nothing else.
 The top's load on an output therefore changes no path inside the block, and the timing models need no assumption about other sinks of a port's net.
 The floorplan check holds this on the routed layout.
+
+Release 2.1
+-----------
+
+The abstract of release 2.1 is release 2.0's.
+The LEF is the same file byte for byte, and ``make check-lef-pins`` holds its size and every pin's direction, use, layer and shapes, in order, to release 2.0's committed LEF (609 pins, run signoff-8).
+The sign-off's frozen check compares the routed layout with release 2.0's, rebuilt from its commit by ``make base`` and matched to its sha256, and finds the ports, pins, pin order and outline unchanged (run signoff-8).
+A top that placed release 2.0 keeps its placement and takes release 2.1's GDS, netlist, parasitics and timing models in place of 2.0's.
+Every cell inside the block moved, so the timing models and the hand-off constraints are those of the new layout.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-7)
+     - Release 2.1 (signoff-8)
+   * - setup slack at SS
+     - +19.5 ps
+     - +9.2 ps
+   * - hold slack at FF
+     - +7.8 ps
+     - +10.3 ps
+   * - power at TT in the workload
+     - 95.24 mW
+     - 95.30 mW
+   * - static drop by the sign-off, VDD and VSS
+     - 0.54%, 0.79%
+     - 0.55%, 0.70%
+   * - cells placed
+     - 138,409
+     - 143,885, of which 1,679 spares and ties
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold 1,460 spare cells in 73 islands, with 219 tie cells, all LVT (Spare cells in :doc:`floorplan`).
+
+.. list-table:: Spares of release 2.1
+   :header-rows: 1
+
+   * - Cell
+     - Spares
+   * - SDFHx1 (scan register, inverting output only)
+     - 146
+   * - NAND2x1, NOR2x1
+     - 292 each
+   * - INVx1
+     - 219
+   * - AOI22x1, OAI22x1, XOR2x1
+     - 146 each
+   * - BUFx2
+     - 73
+   * - TIELOx1 (ties)
+     - 219
+
+Islands stand on a 25 um grid over the logic band (49), three in each SRAM channel (18), and beside the register file, symbol control, each lane's control, ingress and egress (6).
+``runs/spares-2.1.tsv`` lists every spare with its island, place and the unit of its nearest logic cell.
+Half of each unit's cells lie within 5.7 to 10.5 um of an island's point, and 95% within 16 um, except egress, whose cells beside S lie up to 31.6 um away, since S covers the grid points there (run flow-8).
+Every spare input is tied low and every output is open, so the spares take no dynamic power, and their leakage at TT is 1.5 uW (run signoff-8).
+The spares are fixed and marked dont_touch in the block's database.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change on release 2.1's base keeps every base-layer cell, filler cells among them, where it is and as it is, and changes wires and vias on M1 to M7 only.
+The pins, the outline, M8, M9 and the vias from M7 up stay as they are, so the abstract and the power grid do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - May change
+     - Must stay
+   * - spare inputs, taken off their ties, and spare outputs
+     - every cell's master, place and orientation, spares and fill included
+   * - the tie nets that lose pins, which are routed again
+     - the unused spares, on their ties, with open outputs
+   * - leaf nets of a clock tree that gain a spare register
+     - the clock tree's buffers, and every net above the leaf
+   * - scan stitching, to bring a used spare register into a chain
+     - pins, outline, and the M8 and M9 grid with its vias
+   * - signal nets of the logic that the change reconnects
+     - every other net's wiring
+
+A spare register takes its clock from a leaf of the tree near it, and its reset from logic, since the kit's scan registers have none.
+It must also join a scan chain: its scan enable goes to ``scan_en``, and its scan input and output are spliced into a hop of a nearby chain.
+The floorplan check and the scan test set aside only spare registers whose clock is still tied, and fail on a clocked spare outside the chains (run eco-trial-1).
+The database refuses to connect a dont_touch pin, so a change script clears the mark on the spares it uses and the tie nets that lose pins, and sets it again after routing.
+A change reroutes only the nets it touches: the trial change of run eco-trial-1, a sticky status flag from five spares beside the register file, rerouted 11 nets and moved, added or resized no cell.
+
+A change that is released carries its RTL and testbench change as a patch in ``eco/`` that make applies to a copy, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table against this base (base layers, pins, pin order and outline kept, the layers above M7 kept).
+Its whole run compares the changed netlist with the patched RTL, and the reset test, the scan test and ``make check-spares`` with its list of used pins run on its layout.
+The kit's deck runs on windows that the sign-off draws, so such a change also runs drc with further seeds until every window that a rerouted net crosses has been drawn.
 
 Pins
 ----

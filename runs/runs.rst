@@ -369,6 +369,96 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-4`
+   * - flow-7
+     - 1179566
+     - layout with the spare stage, then a whole sign-off, ``SIGNOFF PASS`` with 31 checks, 44 min at ``-j 8``, 19.7 GB
+     - +17.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 37,301 (62%)
+     - :doc:`flow-7`
+   * - flow-8
+     - 279f06c
+     - layout with two XOR2 an island and the ring repair of detailed routing, to the GDS
+     - +5.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 
+     - :doc:`flow-7`
+   * - signoff-8
+     - 4014a27, layout of flow-8
+     - whole sign-off with the record, ``SIGNOFF PASS``, 44 min at ``-j 8``, 20.4 GB
+     - +9.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`signoff-8`
+   * - eco-trial-1
+     - 4014a27, copy of the layout of flow-8
+     - metal-only trial from five spares, frozen, routing and lvs passed, not released
+     - +5.6
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 
+     - :doc:`eco-trial-1`
+   * - release-2.1
+     - f0e1aaa, clean clone
+     - ``make signoff`` with the release bars at ``-j 6`` and ``make base``, then ``make handoff``, ``SIGNOFF PASS`` with 31 checks in 53 min
+     - +9.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`release-2.1`
+   * - handoff-5
+     - f0e1aaa, clean clone of release-2.1
+     - hand-off constraints, timing models and placement scripts with the spares
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-5`
+   * - slack-4
+     - f0e1aaa, layout of signoff-8
+     - slack by path group in both modes at three corners, and the rotation paths, beside release 2.0
+     - +9.2
+     - 
+     - +10.3
+     - 
+     - 
+     - 
+     - :doc:`slack-4`
+   * - power-3
+     - f0e1aaa, layouts of signoff-8 and release 2.0
+     - power by component and unit beside release 2.0, the spares apart
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power-3`
+   * - drc-4
+     - layout of signoff-8
+     - the kit's DRC deck on two more draws, 271 of 646 windows with the sign-off's own
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-4`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
