@@ -459,6 +459,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`drc-4`
+   * - ci-7
+     - f0e1aaa, clean clone
+     - ``.ci/run``, 17 of 17 steps in 19 min 35 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-7`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.

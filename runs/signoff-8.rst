@@ -1,5 +1,5 @@
 signoff-8: the whole sign-off of the spare layout, with the record
-=================================================================
+==================================================================
 
 The layout of run flow-8 was signed off at commit 4014a27, whose release views ``make handoff`` had just written and the copy of ``make release`` had committed.
 ``signoff run signoff/iolite_svd.toml -j 8 --out build/iolite_svd/signoff --record`` ran the whole sign-off, as ``make signoff SIGNOFF_FLAGS=--record`` does, in the working tree, beside the trial change's routing check (run eco-trial-1).
