@@ -362,3 +362,55 @@ Lesser findings, not counted:
 * The extra islands' points are release 2.0's medians written into the settings, and nothing holds them to their units if the RTL or the flow changes.
 * A compare of two 5-bit registers needs five XOR terms, and needed two islands while an island held one XOR2. An island now holds two (run flow-8).
 * The spare stage runs before global placement, so most cells moved from release 2.0, and release 2.0's figures in the integration notes were measured again at 2.1.
+
+Stall flag of release 2.2
+-------------------------
+
+The plan of the stall flag (Stall flag in :doc:`specification`) was reviewed against the requirements, the whole plan, and release 2.1's interface and integration notes, for ordinary operation, limits and mode changes, and the budgets.
+The estimate in the spare review above, one register beside the register file for a sticky flag, does not hold for this flag, which needs three registers and an island beside ingress (E1, E2).
+Run names refer to the table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``in_valid`` reaches only the acceptance term, ``in_valid`` and ``in_ready``, which is not registered. With run 0 and both buffers full, no register differs between an offered beat and none. A tap at the register file lies about 200 um from the pin and loads the ``in_valid`` to ``in_ready`` path, which has about 66 ps of setup slack at SS.
+     - serious
+     - The held-off condition is formed and registered in the spare island nearest the ``in_valid`` pin, from the output net of the ``in_valid`` port buffer and the ``in_ready`` register, so the port's own net gains no load. The flag is set one edge after the held-off beat, as :doc:`interface` states.
+     - ``make slack`` on the changed layout, with the ``in_valid`` to ``in_ready`` path and the new paths at SS and FF beside release 2.1's (run slack-5). The testbench case ``stall_flag``, with run 0, both buffers full and ``in_valid`` held 100 cycles, and a STATUS read with bit 8 set
+   * - E2
+     - The synchronized reset releases the logic at edge 3 after ``rst_n`` rises, while ``in_ready`` is still 0 at that edge. A beat offered from the first cycle after the rise is held off at that edge and sets a flag that nothing but the core reset blocks, so STATUS reads 0x111 once the initialization is done.
+     - serious
+     - A register ``started``, whose next value is 1 when the core is not in reset, is 0 up to edge 3 after a reset and blocks every set before edge 4, the first edge at which a beat can be accepted. The change therefore uses three spare registers (``started``, ``held_off`` and ``stalled``).
+     - the testbench case ``stall_resets``, with ``in_valid`` high from the first cycle after ``rst_n`` rises and a STATUS read in the first access after the reset ends, on the RTL and on the changed netlist in the gate-level runs of the sign-off
+   * - E3
+     - The locked case ``stalls`` holds ``out_ready`` low for 50,000 cycles, so beats of its fourth symbol are held off, and its STATUS reads of 0xA5 and 0x41 under the mask 0xFFFFFFFF give 0x1A5 and 0x141 on release 2.2. One set of locked cases passes on both releases only if bit 8 is masked, and the mask would keep those reads from checking the flag.
+     - serious
+     - The lock binds the base configuration, whose testbench and cases stay unpatched. The change's patch edits an existing expectation only where bit 8 now reads 1, lists each such line with its reason, adds the flag's cases and removes no check. Masking bit 8 in the locked cases was not taken, because it weakens the change's checks.
+     - the sign-off's lock check in both configurations (``iolite_svd`` and ``iolite_svd_eco``), the change's bench on the patched copy, and the list of every changed expectation in ``eco/README.rst``
+   * - E4
+     - The island beside the register file lies next to chain 15, the ``reg_clk`` chain of 138 registers. A ``clk`` register spliced there catches at FF in shift the bit launched at the same edge (launch about 43 ps, capture about 190 ps), and the shift constraints leave that hold unchecked, since no chain was to mix clocks. In a ``clk`` chain of 1,258 the inverting spare would make the longest chain longer and invert its output.
+     - serious
+     - Each new register takes a ``clk`` chain below the longest one, between two registers on the same clock leaf, and never the ``reg_clk`` chain. The chain lengths and polarities are published again for the tester.
+     - the project's scan shift simulation through every chain on the changed netlist (``make eco-scan``), hold in shift at FF on the new hops (run slack-5), the floorplan check's chain count, and the chain table of :doc:`integration`
+   * - E5
+     - The equivalence of the changed netlist with the patched RTL pairs each new spare register with an RTL register. A spare that stores the inverse of its RTL register's value leaves the read path of STATUS bit 8 unproved. Renamed registers are paired by the sign-off, so only an inverted store fails.
+     - moderate
+     - Each new register stores its RTL register's value, with the next state on D and the spare's inverting output inverted again. The change's netlist is checked for equivalence before the whole run.
+     - the change's equivalence in the sign-off (``equiv``), with the patched RTL's synthesis as reference, and the flow's own equivalence of the change's netlist in CI (``make eco-equiv``)
+   * - E6
+     - The register file's clock gate opens only for writes and resets, so a flag clocked from its leaf sees a held-off beat only when a register write comes at the same time.
+     - moderate
+     - The new registers take a leaf of ``clk`` that no clock gate stops.
+     - the case of E1 on the changed netlist in gate-level simulation (``gatesim`` of the sign-off in configuration ``iolite_svd_eco``)
+   * - E7
+     - Both configurations compare the committed release views with those just built, and one set of timing models cannot equal both release 2.1's and release 2.2's.
+     - moderate
+     - Release 2.2's views come from the changed layout and its own configuration compares them, while the base configuration keeps comparing release 2.1's.
+     - the rebuilt check of both configurations in the release run (run release-2.2)

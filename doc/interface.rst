@@ -4,6 +4,11 @@ Iolite-SVD interface
 This page gives what is seen at the ports and registers of ``iolite_svd``, fully enough to verify the block from it.
 Times are in cycles of ``clk`` unless a ``reg_clk`` cycle is named.
 
+The page holds for releases 2.1 and 2.2.
+Release 2.2 adds STATUS bit 8 (``stalled``), which records a beat held off at ingress.
+Its ports and throughput are those of release 2.1, and nothing else that is seen at the ports and registers changes.
+In release 2.1 bit 8 is reserved, so it reads 0 and ignores writes.
+
 Ports
 -----
 
@@ -181,20 +186,23 @@ Edge 0 is the first edge that samples the reset input at its new level.
    * - first edge that is not in reset
      - edge 3 after the rise
      - edge 3 after the rise
+   * - STATUS.stalled (release 2.2)
+     - 0 from edge 3 after the fall, and set only by a beat held off at edge 4 after the rise or later
+     - kept
 
 At power-up the registers hold unknown values until the first reset of their domain reaches them.
 Up to edge 3 after that reset's first fall, ``in_ready``, ``out_valid`` and ``reg_ack`` are unknown and may show a transfer, which the neighbouring blocks must ignore.
 
 A core reset (``rst_n`` alone) returns the whole ``clk`` domain to its reset state, except the core half of the register-port handshake.
 Beats held in ingress, the observation buffers, the update, egress and its FIFO are lost, and ``out_valid`` falls even if its beat was not taken.
-CONTROL, GROUPS, STEP, SYMBOLS and DROPPED take their reset values.
+CONTROL, GROUPS, STEP, SYMBOLS and DROPPED take their reset values, and in release 2.2 STATUS.stalled is cleared.
 Both observation buffers are free and buffer 0 is open for writing.
 The banks are then initialized (see Symbol sequence), which needs no register write.
 The register port keeps working and does not drop ``reg_ack``. Its behavior across a core reset is given under Register port.
 
 A register-port reset (``reg_rst_n`` alone) resets the ``reg_clk`` side of the port and the core half of the handshake.
 ``reg_ack`` and ``reg_rdata`` go to 0, and an access in progress may be lost (see Colliding requests).
-The registers and all traffic through ingress, update and egress are not affected.
+The registers and all traffic through ingress, update and egress are not affected, and STATUS.stalled keeps its value.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,6 +222,7 @@ Ingress takes one beat a cycle with a valid/ready handshake.
 A beat is accepted at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high.
 ``in_valid`` need not be held, and ``in_data``, ``in_group`` and ``in_eos`` matter only at the edge of acceptance.
 A sender that sees ``in_ready`` low keeps its beat and offers it again.
+A beat is held off at a rising edge of ``clk`` at which ``in_valid`` is high and ``in_ready`` is low, and release 2.2 records this in STATUS.stalled (see STATUS).
 Each beat carries y and x of one tone group, and the beat with ``in_eos`` high is the last of its symbol.
 A symbol can have any number of beats from one upwards, in any group order.
 
@@ -340,7 +349,7 @@ Reserved bits read 0 and ignore writes.
      - step exponent k, 1 to 6, so μ = 2^-k
    * - 0x10
      - STATUS
-     - read
+     - read, and in release 2.2 write one to clear bit 8
      - 0x00000010
      - state of the block, fields below
    * - 0x14
@@ -393,29 +402,50 @@ STATUS
 
    * - Bits
      - Name
+     - Access
      - Meaning
    * - 0
      - initialized
+     - read
      - the banks hold a finished initialization
    * - 1
      - update
+     - read
      - an update is running
    * - 2
      - egress
+     - read
      - a symbol is in egress, from the end of its update until its last beat is taken
    * - 3
      - pending
+     - read
      - a CONTROL write has not taken effect yet
    * - 5:4
      - buffer 0
+     - read
      - 0 free, 1 open for writing, 2 full, 3 being updated
    * - 7:6
      - buffer 1
+     - read
      - same encoding
+   * - 8
+     - stalled
+     - read, write one to clear (release 2.2)
+     - a beat has been held off at ingress since the flag was last cleared
 
 A buffer is open when the write tag is on it and it is free. It is full from the acceptance of its end-of-symbol beat until its update starts.
 The reset values of CONTROL and STATUS show the initialization after reset running, buffer 0 open and buffer 1 free.
 They become 0x00000000 and 0x00000011 when the initialization is done.
+In release 2.2 STATUS keeps its reset value of 0x00000010, because ``stalled`` resets to 0.
+
+A beat held off at edge k sets ``stalled`` at edge k+1.
+A beat held off before edge 4 after ``rst_n`` rises never sets it, because edge 4 is the first edge at which a beat can be accepted and such a beat waits for the start-up.
+While run is 0 and both buffers are full, an offered beat sets it as any other held-off beat does.
+The flag then stays set until the core reset clears it, or until a register write to STATUS with data bit 8 at 1 clears it at the edge at which the core performs the access.
+When a set and such a clear fall on one edge, the set wins and the flag stays 1.
+The register-port reset leaves the flag as it is.
+The other STATUS bits stay read-only, and the rest of a STATUS write is ignored.
+In release 2.1 bit 8 reads 0 and a STATUS write has no effect.
 
 Colliding requests
 ------------------
@@ -433,10 +463,22 @@ Colliding requests
      - applies from the next update that starts after ``reg_ack`` rises. An update starting while the access is in progress may use either value
    * - read of SYMBOLS, DROPPED or STATUS while it changes
      - each counter and each STATUS field reads as its value from before or after the change. STATUS fields that change together may be seen one cycle apart
+   * - read of STATUS while ``stalled`` is set or cleared (release 2.2)
+     - bit 8 reads as its value from before or after the change
+   * - STATUS write with bit 8 at 1, performed at the edge at which a held-off beat sets ``stalled`` (release 2.2)
+     - the set wins, and bit 8 stays 1
    * - register access and core reset
      - an access acknowledged before the core reset took effect is complete, and a write in it is then undone by the reset. An access not yet acknowledged waits and is performed after the reset ends, on the reset values. During the reset the acknowledge level does not change, so ``reg_ack`` may stay high until the reset ends even if ``reg_req`` falls
    * - register access and register-port reset
      - the access is abandoned and ``reg_ack`` is low. A write in it is performed entirely or not at all, and the host must not assume either. A read has no effect. The host must lower ``reg_req`` during the reset, because a request still high after it is served as a new access
+   * - core reset while ``stalled`` is 1 (release 2.2)
+     - the flag is 0 from edge 3 after ``rst_n`` falls. A read acknowledged before the reset took effect gives bit 8 at 1
+   * - register-port reset while ``stalled`` is 1 (release 2.2)
+     - the flag stays 1 until a STATUS write or a core reset clears it
+   * - first register access after a core reset (release 2.2)
+     - a STATUS read gives bit 8 at 0, unless a beat was held off at edge 4 after ``rst_n`` rises or later, before the core performed the access
+   * - first register access after a register-port reset (release 2.2)
+     - a STATUS read gives bit 8 as the core holds it, because the reset leaves the flag unchanged
    * - two beats for one group in a symbol
      - the later beat's y and x are kept
    * - beat with a group not below the sampled GROUPS
@@ -446,8 +488,8 @@ Colliding requests
    * - backpressure at egress
      - no beat is lost or repeated. The next update waits for the egress reads, and ingress stops once both buffers are full
    * - both buffers full
-     - ``in_ready`` is low until the older buffer's update is done
+     - ``in_ready`` is low until the older buffer's update is done. In release 2.2 an offered beat sets STATUS.stalled
    * - beat offered during a core reset or before edge 4 after it
-     - not accepted, because ``in_ready`` is low. Beats accepted at edges 0 to 3 after ``rst_n`` falls are lost
+     - not accepted, because ``in_ready`` is low. Beats accepted at edges 0 to 3 after ``rst_n`` falls are lost. In release 2.2 a beat held off from edge 3 after the fall up to edge 3 after the rise does not set STATUS.stalled
    * - re-initialize requested while a buffer is full
      - the initialization runs first, and the update then starts from the initialized banks

@@ -509,6 +509,45 @@ The outline is derived from the two-lane netlist (run ``flow-5``) at 62% utiliza
 Every pin moved with the new outline and is frozen again in ``flow/pins_frozen.tcl``, which is generated from the LEF abstract of the first two-lane layout.
 A change to the RTL from here on needs a reason from a report, the design review or a failing test, and the reason is given in its commit.
 
+Release 2.1 keeps this RTL and outline and adds spare cells to the base layers (Spare cells in :doc:`floorplan`).
+Release 2.2 is built as a metal-only change on release 2.1's layout, so ``rtl/`` stays release 2.1's, and the change to the RTL, the reference model, the testbench and the case generator is a patch in ``eco/`` that make applies to a copy.
+
 Releases 1.0 and 1.1 were frozen at ``LANES`` = 1 (commit bcb5ba7), with a core of 294.948 x 163.890 um.
 Their RTL changed once, for release 1.1, because the power report of release 1.0 (run release-1.0) put 49 mW into the SRAMs' clock pins and showed that below the lane the block gated almost none of its registers.
 That change added the clock gates of the section above, and changed neither the function at the ports nor the outline.
+
+Stall flag
+----------
+
+The baseband sends a symbol's beats at a steady rate, so a beat that ``in_ready`` holds off means that the block has fallen behind and the source must buffer the beat.
+Release 2.2 shows this to firmware in STATUS bit 8 (``stalled``), which a held-off beat sets and a write of 1 clears.
+In release 2.1 bit 8 is reserved, so it reads 0 and ignores writes.
+The cycle rules, the resets and the outcome of colliding requests are given in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Next value
+   * - ``started``
+     - ingress
+     - 1 when the core is not in reset, so it is 0 up to edge 3 after ``rst_n`` rises
+   * - ``held_off``
+     - ingress
+     - ``in_valid`` and not ``in_ready``, and ``started``
+   * - ``stalled``
+     - register file
+     - 0 in a core reset, else ``held_off``, or ``stalled`` and no clear, where a clear is a STATUS write with data bit 8 at 1
+
+The held-off condition is registered beside ingress, so the flag is set one edge after the held-off beat.
+``started`` blocks the beats held off before edge 4, which wait for the start-up and not for a late update.
+A set wins over a clear at the same edge, so no held-off beat goes unseen.
+The three registers are clocked from ``clk`` without a clock gate, because the register file's gate opens only for writes and resets.
+
+In the metal-only change the three registers are spare registers, and each stores the value of its RTL register, so the equivalence check pairs them directly.
+The held-off condition is formed and registered in the spare island nearest the ``in_valid`` pin, from the output net of that pin's port buffer and the ``in_ready`` register, so the ``in_valid`` to ``in_ready`` path gains only a short wire and one gate input and the port's own net gains no load.
+``stalled`` uses the island beside the register file, where its clear and bit 8 of the read multiplexer are.
+Each register is spliced into a ``clk`` chain below the longest one, between two registers on the same clock leaf, and never into the ``reg_clk`` chain.
+The chains that take them grow, and their lengths and polarities are given in :doc:`integration`.
+The ports, the throughput and the abstract do not change, and the timing models are written again from the changed layout.
