@@ -81,6 +81,34 @@ define prove
 @grep -ho "Verdict: [A-Z]*.*exit [0-9]*)" $(1)/eqcheck.log
 endef
 
+# equivalence of a layout's netlist with a synthesized one:
+# $(call prove_netlists,OUT,GOLDEN,NETLIST,STAGES)
+# Both lose the scan_out port, and scan_en is held low, as in prove.
+define prove_netlists
+@rm -rf $(1)
+@mkdir -p $(1)/in
+@echo "equivalence of $(3) with $(2) in $(1)"
+@$(PYTHON) -c "$$without_scan_out" $(2) $(1)/in/golden.v
+@$(PYTHON) -c "$$without_scan_out" $(3) $(1)/in/netlist.v
+@cp -r $(4) $(1)/in/stages
+@{ echo "input_paths:"; \
+  echo "  - ['in/golden.v']"; \
+  echo "  - ['in/netlist.v']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach library,$(SLOW_LIBS),'$(library)')))]"; \
+  echo "mode: replace"; \
+  echo "clock: ['clk', 'reg_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; } > $(1)/job.yaml
+@cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1 \
+  || { tail -5 eqcheck.log; exit 1; }
+@grep -ho "Verdict: [A-Z]*.*exit [0-9]*)" $(1)/eqcheck.log
+endef
+
 # a copy of a layout's netlist without the scan_out port
 # The port's bits stay as a wire, since port buffers and assigns drive them.
 define without_scan_out
