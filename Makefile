@@ -192,30 +192,46 @@ $(BUILD)/gds.stamp: $(ECO_DEF) FORCE
 $(ECO_GDS): $(BUILD)/gds.stamp
 	$(PYTHON) flow/gds.py $(ECO_DEF) $@ > $(BUILD)/gds.log
 
-# release 2.0's routed layout, the start of the frozen check
-# It is rebuilt from the release's commit in a work tree of its own, in an
-# environment that holds only the paths, at the thread count that the
-# release ran with, and must be the layout of runs signoff-7 and release-2.0.
+# released routed layouts, the starts of the frozen checks
+# Each is rebuilt from its release's commit in a work tree of its own, in
+# an environment that holds only the paths, at the thread count that the
+# release ran with, and must match the layout of its sign-off runs:
+# release 2.0 that of signoff-7 and release-2.0, release 2.1 that of
+# signoff-8 and release-2.1. A work tree that holds its layout is checked
+# again without a new build.
+define rebuild_base
+	@if [ ! -f $(1)/tree/build/iolite_svd/eco.def ]; then \
+	  rm -rf $(1) && git worktree prune && mkdir -p $(1) && \
+	  git worktree add --detach $(1)/tree $(2) && \
+	  ( cd $(1)/tree && env -i PATH="$$PATH" HOME="$$HOME" $(if $(FLOW_HOME),FLOW_HOME=$(FLOW_HOME)) \
+	    make eco THREADS=8 > ../build.log 2>&1 ) || { tail -20 $(1)/build.log; exit 1; }; \
+	fi
+	@found=$$(sha256sum $(1)/tree/build/iolite_svd/eco.def | cut -d ' ' -f 1); \
+	if [ "$$found" != "$(3)" ]; then \
+	  echo "FAIL base: the layout rebuilt from $(2) has sha256 $$found, not $(3)"; exit 1; fi
+	cp $(1)/tree/build/iolite_svd/eco.def $(1)/eco.def
+	@echo "PASS base: the layout rebuilt from $(2) has sha256 $(3)"
+endef
+
 BASE_COMMIT := 7f98783
 BASE_SHA256 := 3277ae0219a0857250bfbfd806f7219a141f441edf6c914ac38306a5933a05d2
 BASE_DIR := build/base_2.0
 BASE_DEF := $(BASE_DIR)/eco.def
 
-.PHONY: base
+BASE21_COMMIT := f0e1aaa
+BASE21_SHA256 := c59049350ee5086becaf06cbbeef53da4352ecb1e42ed96bf3dccc3c76ad4483
+BASE21_DIR := build/base_2.1
+BASE21_DEF := $(BASE21_DIR)/eco.def
+
+.PHONY: base base-2.1
 base: $(BASE_DEF)
+base-2.1: $(BASE21_DEF)
 
 $(BASE_DEF):
-	rm -rf $(BASE_DIR)
-	git worktree prune
-	mkdir -p $(BASE_DIR)
-	git worktree add --detach $(BASE_DIR)/tree $(BASE_COMMIT)
-	cd $(BASE_DIR)/tree && env -i PATH="$$PATH" HOME="$$HOME" $(if $(FLOW_HOME),FLOW_HOME=$(FLOW_HOME)) \
-	  make eco THREADS=8 > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
-	@found=$$(sha256sum $(BASE_DIR)/tree/build/iolite_svd/eco.def | cut -d ' ' -f 1); \
-	if [ "$$found" != "$(BASE_SHA256)" ]; then \
-	  echo "FAIL base: the layout rebuilt from $(BASE_COMMIT) has sha256 $$found, not $(BASE_SHA256)"; exit 1; fi
-	cp $(BASE_DIR)/tree/build/iolite_svd/eco.def $@
-	@echo "PASS base: the layout rebuilt from $(BASE_COMMIT) has sha256 $(BASE_SHA256)"
+	$(call rebuild_base,$(BASE_DIR),$(BASE_COMMIT),$(BASE_SHA256))
+
+$(BASE21_DEF):
+	$(call rebuild_base,$(BASE21_DIR),$(BASE21_COMMIT),$(BASE21_SHA256))
 
 .PHONY: floorplan pdn spares place cts route final eco gds
 floorplan: $(FLOORPLAN_DB)
@@ -656,14 +672,16 @@ SOURCE_CHECKS := lock,design,bench,coverage,mutants
 sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SOURCE_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_sources
 
-# sign-off of the whole block
+# sign-off of the whole block, release 2.1 and the change of release 2.2
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds handoff $(BASE_DEF)
+signoff: gds handoff $(BASE_DEF) $(BASE21_DEF) eco-change eco-handoff eco-synth eco-source
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
+	$(SIGNOFF) run $(CHANGE_CONFIG) -j $(SIGNOFF_JOBS) --out $(CHANGE_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-project-checks || status=1; \
 	exit $$status
 
 # routed-layout checks of CI
@@ -713,48 +731,158 @@ ci:
 clean:
 	rm -rf $(BUILD) $(TRIALS)
 
-# metal-only trial on the spares of a routed base
-# The base is copied into the trial's folder whenever its content changes
-# and is never built from here, so the trial reads a layout that holds still
-# while the main flow runs. METAL_BASE_DB, METAL_BASE_DEF and
-# METAL_BASE_SPARES name another base.
-METAL_DIR := build/metal_trial
-METAL_BASE_DB ?= $(ECO_DB)
-METAL_BASE_DEF ?= $(ECO_DEF)
-METAL_BASE_SPARES ?= $(SPARE_TABLE)
-METAL_COPY := $(METAL_DIR)/base/11_eco.odb $(METAL_DIR)/base/eco.def $(METAL_DIR)/base/3_1_spares.tsv
-METAL_OUTPUTS := $(METAL_DIR)/trial.odb $(METAL_DIR)/trial.def $(METAL_DIR)/trial.v $(METAL_DIR)/used_spares.tsv
-METAL_GDS := $(METAL_DIR)/trial.gds
-METAL_CONFIG := signoff/$(TOP)_metal_trial.toml
+# release 2.2's sources
+# The change's RTL, reference model, testbench and case generator are
+# patches in eco/, applied in name order to a copy of the checkout's own
+# files, so that the checkout keeps building release 2.1. The copy's cases
+# are written again by its own generator.
+ECO_SOURCE := build/eco_source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
 
-$(METAL_DIR)/base.stamp: FORCE
-	$(call stamp,metal base,$(METAL_BASE_DB) $(METAL_BASE_DEF) $(METAL_BASE_SPARES))
+$(ECO_SOURCE)/source.stamp: FORCE
+	$(call stamp,eco source,$(ECO_PATCHES) $(ECO_COPIED))
 
-$(METAL_COPY) &: $(METAL_DIR)/base.stamp
-	@mkdir -p $(METAL_DIR)/base
-	@for pair in $(METAL_BASE_DB):11_eco.odb $(METAL_BASE_DEF):eco.def $(METAL_BASE_SPARES):3_1_spares.tsv; do \
-	  source=$${pair%%:*}; copy=$(METAL_DIR)/base/$${pair##*:}; \
-	  test $$source -ef $$copy || cp $$source $$copy || exit 1; \
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE)/source.stamp
+	rm -rf $(ECO_SOURCE)/tree
+	mkdir -p $(ECO_SOURCE)/tree
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)/tree
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE)/tree -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
+	cd $(ECO_SOURCE)/tree && $(PYTHON) tests/make_cases.py > /dev/null
+	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/tree/design.json $(ECO_SOURCE)/tree > $@
 
-$(METAL_DIR)/trial.stamp: $(METAL_COPY) FORCE
-	$(call stamp,metal trial,$(ROUTE_COMMON) flow/metal_trial.tcl flow/metal_eco.tcl $(METAL_COPY))
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
 
-$(METAL_OUTPUTS): export METAL_TRIAL_DIR := $(METAL_DIR)
-$(METAL_OUTPUTS) &: $(METAL_DIR)/trial.stamp
-	$(call layout,flow/metal_eco.tcl,$(METAL_DIR)/metal_eco.log)
-	@grep '^metal trial:' $(METAL_DIR)/metal_eco.log
+# release 2.2: STATUS.stalled by a metal-only change on release 2.1
+# The change starts from the checkout's own routed layout, which must be
+# release 2.1's file, so that CI needs no second build of the flow; the
+# sign-off's frozen check compares the result with the layout rebuilt from
+# release 2.1's commit (make base-2.1). The change's data is
+# flow/stall_flag.tcl and its stage flow/metal_change.tcl.
+CHANGE_DIR := build/$(TOP)_eco
+CHANGE_DATA := flow/stall_flag.tcl
+CHANGE_CONFIG := signoff/$(TOP)_eco.toml
+CHANGE_BASE := $(CHANGE_DIR)/base/11_eco.odb $(CHANGE_DIR)/base/eco.def $(CHANGE_DIR)/base/3_1_spares.tsv
+CHANGE_OUTPUTS := $(CHANGE_DIR)/11_eco.odb $(CHANGE_DIR)/eco.def $(CHANGE_DIR)/eco.v $(CHANGE_DIR)/eco.spef \
+  $(CHANGE_DIR)/used_spares.tsv $(CHANGE_DIR)/change_nets.txt $(CHANGE_DIR)/chains.tsv
+CHANGE_GDS := $(CHANGE_DIR)/eco.gds
+ECO_RTL := $(addprefix $(ECO_SOURCE)/tree/,$(RTL))
 
-$(METAL_DIR)/gds.stamp: $(METAL_DIR)/trial.def FORCE
-	$(call stamp,metal gds,flow/gds.py $(METAL_DIR)/trial.def)
+$(CHANGE_DIR)/base.stamp: FORCE
+	$(call stamp,change base,$(ECO_DB) $(ECO_DEF) $(SPARE_TABLE))
 
-$(METAL_GDS): $(METAL_DIR)/gds.stamp
-	$(PYTHON) flow/gds.py $(METAL_DIR)/trial.def $@ > $(METAL_DIR)/gds.log
+$(CHANGE_BASE) &: $(CHANGE_DIR)/base.stamp
+	@found=$$(sha256sum $(ECO_DEF) | cut -d ' ' -f 1); \
+	if [ "$$found" != "$(BASE21_SHA256)" ]; then \
+	  echo "FAIL change base: $(ECO_DEF) has sha256 $$found, not release 2.1's $(BASE21_SHA256)"; exit 1; fi
+	@mkdir -p $(CHANGE_DIR)/base
+	cp $(ECO_DB) $(CHANGE_DIR)/base/11_eco.odb
+	cp $(ECO_DEF) $(CHANGE_DIR)/base/eco.def
+	cp $(SPARE_TABLE) $(CHANGE_DIR)/base/3_1_spares.tsv
+	@echo "PASS change base: $(ECO_DEF) is release 2.1's layout"
 
-.PHONY: metal-trial metal-trial-check
-metal-trial: $(METAL_OUTPUTS) $(METAL_GDS)
+$(CHANGE_DIR)/change.stamp: $(CHANGE_BASE) FORCE
+	$(call stamp,metal change,$(ROUTE_COMMON) flow/metal_change.tcl $(CHANGE_DATA) $(CHANGE_BASE))
 
-metal-trial-check: $(METAL_DIR)/trial.def $(METAL_GDS)
-	$(PYTHON) flow/check_spares.py --table $(METAL_DIR)/base/3_1_spares.tsv --def $(METAL_DIR)/trial.def \
-	  --lef $(SPARE_LEF) --used $(METAL_DIR)/used_spares.tsv
-	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,routing,lvs -j $(ROUTING_JOBS) --out $(METAL_DIR)/signoff
+$(CHANGE_OUTPUTS): export CHANGE_DIR := $(CHANGE_DIR)
+$(CHANGE_OUTPUTS): export CHANGE_DATA := $(CHANGE_DATA)
+$(CHANGE_OUTPUTS) &: $(CHANGE_DIR)/change.stamp
+	$(call layout,flow/metal_change.tcl,$(CHANGE_DIR)/11_metal_change.log)
+	@grep '^metal change:' $(CHANGE_DIR)/11_metal_change.log
+	@$(PYTHON) scripts/check_change_nets.py $(CHANGE_CONFIG) $(CHANGE_DIR)/change_nets.txt
+
+$(CHANGE_DIR)/gds.stamp: $(CHANGE_DIR)/eco.def FORCE
+	$(call stamp,change gds,flow/gds.py $(CHANGE_DIR)/eco.def)
+
+$(CHANGE_GDS): $(CHANGE_DIR)/gds.stamp
+	$(PYTHON) flow/gds.py $(CHANGE_DIR)/eco.def $@ > $(CHANGE_DIR)/gds.log
+
+# the reference of the change's equivalence
+# The patched RTL is synthesized whole, and its added and changed registers
+# are spliced with their cones into release 2.1's synthesized netlist, which
+# the layout keeps; a separate synthesis differs from it everywhere, and its
+# multipliers could not be proved against the layout.
+$(CHANGE_DIR)/synth.stamp: $(ECO_SOURCE)/design.json FORCE
+	$(call stamp,$(TOP) $(DONT_USE) $(LEAK_PRICE) $(SLOW_LIBS),$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(CHANGE_DIR)/synth/synth.v: RTL := $(ECO_RTL)
+$(CHANGE_DIR)/synth/synth.v: $(CHANGE_DIR)/synth.stamp
+	$(call synthesize,$(CHANGE_DIR)/synth,$(TOP),,)
+
+$(CHANGE_DIR)/splice.stamp: $(CHANGE_DIR)/synth/synth.v $(BUILD)/1_synth.v FORCE
+	$(call stamp,splice,scripts/eco_netlist.py $(CHANGE_DIR)/synth/synth.v $(BUILD)/1_synth.v)
+
+$(CHANGE_DIR)/1_synth.v: $(CHANGE_DIR)/splice.stamp
+	$(PYTHON) scripts/eco_netlist.py $(BUILD)/1_synth.v $(CHANGE_DIR)/synth/synth.v \
+	  $(addprefix --lib ,$(SLOW_LIBS)) --out $@
+
+.PHONY: eco-change eco-rtl-synth eco-synth eco-equiv eco-equiv-synth eco-spares eco-scan eco-floorplan
+eco-change: $(CHANGE_OUTPUTS) $(CHANGE_GDS)
+eco-rtl-synth: $(CHANGE_DIR)/synth/synth.v
+eco-synth: $(CHANGE_DIR)/1_synth.v
+
+# The change's netlist is proved equal to the patched RTL in two steps:
+# the spliced netlist against the patched RTL, and the layout's netlist
+# against the spliced one, each with the stages of release 2.1's synthesis,
+# which both keep, as hints.
+eco-equiv-synth: RTL := $(ECO_RTL)
+eco-equiv-synth: $(CHANGE_DIR)/1_synth.v
+	$(call prove,$(CHANGE_DIR)/equiv_synth,$(CHANGE_DIR)/1_synth.v,$(BUILD)/synth/stages,)
+
+eco-equiv: eco-equiv-synth $(CHANGE_DIR)/eco.v
+	$(call prove_netlists,$(CHANGE_DIR)/equiv_layout,$(CHANGE_DIR)/1_synth.v,$(CHANGE_DIR)/eco.v,$(BUILD)/synth/stages)
+
+eco-spares: $(CHANGE_DIR)/eco.def
+	$(PYTHON) flow/check_spares.py --table $(CHANGE_DIR)/base/3_1_spares.tsv --def $(CHANGE_DIR)/eco.def \
+	  --lef $(SPARE_LEF) --used $(CHANGE_DIR)/used_spares.tsv
+
+eco-scan: $(CHANGE_DIR)/eco.v
+	$(MAKE) -C tests/scan NETLIST=$(CHANGE_DIR)/eco.v BUILD=$(abspath $(CHANGE_DIR))/checks/scan
+
+eco-floorplan: $(CHANGE_DIR)/eco.def
+	$(PYTHON) flow/check_floorplan.py --def $(CHANGE_DIR)/eco.def
+
+# release 2.2's views, written from the changed layout by the hand-off
+# rules with the change's folder as the build; the placement script of the
+# hand-off stays release 2.1's, and the LEF must be release 2.1's file
+CHANGE_MAKE := $(MAKE) --no-print-directory BUILD=$(CHANGE_DIR) -o $(CHANGE_DIR)/11_eco.odb \
+  -o $(CHANGE_DIR)/eco.def -o $(CHANGE_DIR)/eco.gds -o $(CHANGE_DIR)/eco.spef
+
+.PHONY: eco-handoff eco-release
+eco-handoff: $(CHANGE_OUTPUTS) $(CHANGE_GDS)
+	$(CHANGE_MAKE) handoff-slow handoff-fast handoff-sdc
+	cp $(CHANGE_GDS) $(CHANGE_DIR)/handoff/$(TOP).gds
+	$(CHANGE_MAKE) check-abstract check-lef-pins
+	cmp $(RELEASE_DIR)/$(TOP).lef $(CHANGE_DIR)/handoff/$(TOP).lef
+	@echo "PASS eco-handoff: the LEF of the change is release 2.1's"
+	@ls -l $(CHANGE_DIR)/handoff
+
+eco-release: eco-handoff
+	@mkdir -p $(RELEASE_DIR)/2.2
+	cp $(CHANGE_DIR)/handoff/$(TOP)_ss.lib $(CHANGE_DIR)/handoff/$(TOP)_ff.lib $(RELEASE_DIR)/2.2/
+
+# the change's own checks of the targets that the sign-off does not measure
+.PHONY: eco-project-checks
+eco-project-checks:
+	$(MAKE) eco-spares
+	$(MAKE) eco-floorplan
+	$(MAKE) check-slvt SLVT_LAYOUT=$(CHANGE_DIR)/eco.def
+	$(MAKE) ir-drop IR_LAYOUT=$(CHANGE_DIR)/eco.def
+	$(MAKE) reset-x-eco
+	$(MAKE) eco-scan
+
+.PHONY: reset-x-eco
+reset-x-eco: $(CHANGE_DIR)/1_synth.v
+	$(MAKE) -C tests/reset_x NETLIST=$(CHANGE_DIR)/1_synth.v RTL="$(abspath $(ECO_RTL))" BUILD=$(abspath $(CHANGE_DIR))/checks/reset_x
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCE)/design.json
+	$(SIGNOFF) run $(CHANGE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHANGE_DIR)/signoff_sources
+
+.PHONY: eco-model
+eco-model: $(ECO_SOURCE)/design.json
+	cd $(ECO_SOURCE)/tree && $(PYTHON) -m pytest -q model/tests
+

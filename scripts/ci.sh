@@ -9,6 +9,7 @@ set -u
 
 make_command=${MAKE:-make}
 build=build/iolite_svd
+change=build/iolite_svd_eco
 log_dir=$build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -23,6 +24,7 @@ sources_jobs=4
 early_jobs=3
 layout_jobs=12
 routing_jobs=2
+change_jobs=3
 
 run_step() {
     local name=$1
@@ -58,6 +60,15 @@ tests_lane() {
     run_step units-control units-control
 }
 
+# release 2.2's change: its sources, model and the patched RTL's synthesis
+# from the start, and its stage on the routed layout, the splice into
+# release 2.1's netlist and the proofs once the flow has built them
+change_lane() {
+    run_step eco-sources eco-sources SIGNOFF_JOBS=$change_jobs
+    run_step eco-model eco-model
+    run_step eco-rtl-synth eco-rtl-synth
+}
+
 flow_lane() {
     run_step place place
     run_step early -o $build/3_place.def early SIGNOFF_JOBS=$early_jobs &
@@ -73,11 +84,20 @@ flow_lane() {
     run_step equiv-last -o $build/eco.def equiv-last &
     run_step check-slvt-routed -o $build/eco.def check-slvt-routed &
     run_step check-spares-routed -o $build/eco.def check-spares-routed &
+    run_step eco-change -o $build/11_eco.odb -o $build/eco.def -o $build/3_1_spares.tsv eco-change
+    while [ ! -f "$log_dir/eco-rtl-synth.result" ]; do
+        sleep 10
+    done
+    run_step eco-synth -o $build/1_synth.v -o $change/synth/synth.v eco-synth
+    wait
+    run_step eco-equiv -o $change/eco.v -o $change/1_synth.v -o $build/1_synth.v eco-equiv &
+    run_step eco-spares -o $change/eco.def eco-spares &
     wait
 }
 
 sources_lane &
 tests_lane &
+change_lane &
 flow_lane &
 wait
 
@@ -86,7 +106,7 @@ wait
 # step that this list leaves out.
 steps="sources model units-arithmetic units-update units-control place early check-floorplan
     check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed
-    check-spares-routed"
+    check-spares-routed eco-sources eco-model eco-rtl-synth eco-change eco-synth eco-equiv eco-spares"
 passed=0
 failed=0
 for path in "$log_dir"/*.result; do

@@ -11,6 +11,7 @@ import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -44,12 +45,65 @@ def window_of(path, pitch):
     return (math.floor(x / pitch[0]), math.floor(y / pitch[1]))
 
 
+def net_windows(def_path, names, pitch):
+    """Windows that the routing of the named nets crosses, from the DEF's NETS section."""
+    wanted = set(names)
+    found = {}
+    scale = None
+    entry = None
+    in_nets = False
+    with open(def_path) as layout:
+        for line in layout:
+            if scale is None and line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1].replace("\\", "")
+                entry = [] if name in wanted else None
+                if entry is not None:
+                    found[name] = entry
+            if entry is not None:
+                entry.append(stripped)
+    missing = wanted - set(found)
+    if missing:
+        sys.exit(f"{def_path}: no nets {sorted(missing)[:5]}")
+    windows = {}
+    for name, lines in found.items():
+        crossed = set()
+        for line in lines:
+            line = re.sub(r"RECT \([^)]*\)", "", line)
+            last = None
+            for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", line):
+                x = last[0] if x_text == "*" else int(x_text) / scale
+                y = last[1] if y_text == "*" else int(y_text) / scale
+                points = [(x, y)]
+                if last is not None:
+                    steps = int(max(abs(x - last[0]), abs(y - last[1]))) + 1
+                    points = [(last[0] + (x - last[0]) * k / steps, last[1] + (y - last[1]) * k / steps)
+                              for k in range(steps + 1)]
+                for px, py in points:
+                    crossed.add((math.floor(px / pitch[0]), math.floor(py / pitch[1])))
+                last = (x, y)
+        windows[name] = crossed
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true",
-                        help="print the die's windows, north row first: # checked by some run, . by none")
+                        help="print the die's windows, north row first: # checked by some run, . by none, "
+                             "and with --nets, o a window of those nets that a run checked, X one that none did")
+    parser.add_argument("--def", dest="def_path", help="layout whose nets --nets names")
+    parser.add_argument("--nets", help="file of net names, the first word of each line, whose windows must be checked")
     arguments = parser.parse_args()
 
     columns = math.ceil(arguments.die[0] / WINDOW_UM)
@@ -70,10 +124,37 @@ def main():
         union |= windows
         print(f"{run}: {len(windows)} windows, {new} not in the runs before it")
     print(f"together: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
+    targets = set()
+    if arguments.nets:
+        if not arguments.def_path:
+            sys.exit("--nets needs --def")
+        with open(arguments.nets) as listing:
+            names = [line.split()[0] for line in listing if line.strip()]
+        if not names:
+            sys.exit(f"{arguments.nets}: no nets")
+        for name, crossed in net_windows(arguments.def_path, names, pitch).items():
+            if not crossed:
+                print(f"net {name} has no routing left in {arguments.def_path}")
+            targets |= crossed
     if arguments.map:
         print(f"map: {columns} columns of {pitch[0]:.3f} um from the west, {rows} rows of {pitch[1]:.3f} um, north row first")
         for row in range(rows - 1, -1, -1):
-            print("".join("#" if (column, row) in union else "." for column in range(columns)))
+            marks = []
+            for column in range(columns):
+                window = (column, row)
+                if window in targets:
+                    marks.append("o" if window in union else "X")
+                else:
+                    marks.append("#" if window in union else ".")
+            print("".join(marks))
+    if targets:
+        left = sorted(targets - union)
+        print(f"nets of {arguments.nets}: {len(targets)} windows, {len(targets) - len(left)} checked")
+        if left:
+            print(f"FAIL windows: {len(left)} windows that the nets cross were checked by no run, "
+                  f"first {left[:8]} (column, row)")
+            sys.exit(1)
+        print("PASS windows: every window that the nets cross was checked")
 
 
 if __name__ == "__main__":
