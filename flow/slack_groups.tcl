@@ -403,6 +403,35 @@ foreach {side check} {max setup min hold} {
 }
 close $near_out
 
+# named paths of a change, each with its worst setup and hold in this mode
+if {[info exists ::env(SLACK_PATHS)]} {
+    source $::env(SLACK_PATHS)
+    set named_file $out_dir/${mode}_${corner}_named.tsv
+    set named_out [open $named_file w]
+    puts $named_out "# written by flow/slack_groups.tcl in OpenROAD: mode $mode, corner $corner, paths of $::env(SLACK_PATHS), layout sha256 $layout_hash"
+    puts $named_out [join {mode corner path setup_ps hold_ps startpoint endpoint} \t]
+    foreach {name path_mode selection} $named_paths {
+        if {$path_mode ne $mode} {
+            continue
+        }
+        set fields [list $mode $corner $name]
+        set ends {}
+        foreach side {max min} {
+            set found [find_timing_paths {*}[subst $selection] -path_delay $side -group_path_count 1]
+            if {[llength $found] == 0} {
+                error "slack: the path $name has no timed path ($side)"
+            }
+            set end [lindex $found 0]
+            lappend fields [format %.3f [get_property $end slack]]
+            set ends [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+            report_checks {*}[subst $selection] -path_delay $side -format full_clock_expanded \
+                -fields {slew capacitance fanout} -digits 2 >> $out_dir/${mode}_${corner}_named.rpt
+        }
+        puts $named_out [join [concat $fields $ends] \t]
+    }
+    close $named_out
+}
+
 # worst path of each group
 foreach side {max min} {
     foreach group [concat $groups $others] {
