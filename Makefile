@@ -781,7 +781,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCE)/tree/,$(RTL))
 # change's folder as BUILD, which leaves out the rules below.
 ifneq ($(BUILD),$(CHANGE_DIR))
 
-$(CHANGE_DIR)/base.stamp: FORCE
+$(CHANGE_DIR)/base.stamp: $(ECO_DB) $(ECO_DEF) $(SPARE_TABLE) FORCE
 	$(call stamp,change base,$(ECO_DB) $(ECO_DEF) $(SPARE_TABLE))
 
 $(CHANGE_BASE) &: $(CHANGE_DIR)/base.stamp
@@ -897,6 +897,22 @@ eco-sources: $(ECO_SOURCE)/design.json
 .PHONY: eco-model
 eco-model: $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE)/tree && $(PYTHON) -m pytest -q model/tests
+
+# the change's nets, its spares and the DRC windows that its nets cross,
+# filled where a run of CHANGE_DRC_RUNS checked them
+CHANGE_DRC_RUNS ?= $(CHANGE_DIR)/signoff $(wildcard $(CHANGE_DIR)/drc_seed*)
+CHANGE_PICTURE_TITLE ?= release 2.2: the nets of the change and the DRC windows that they cross
+
+.PHONY: picture-change drc-windows-change
+picture-change: $(CHANGE_DIR)/eco.def
+	@mkdir -p $(CHANGE_DIR)/pictures
+	$(PYTHON) scripts/picture_change.py --def $(CHANGE_DIR)/eco.def --nets $(CHANGE_DIR)/change_nets.txt \
+	  --spares $(CHANGE_DIR)/base/3_1_spares.tsv --used $(CHANGE_DIR)/used_spares.tsv --runs $(CHANGE_DRC_RUNS) \
+	  --title "$(CHANGE_PICTURE_TITLE)" --out $(CHANGE_DIR)/pictures/change.png
+
+drc-windows-change: $(CHANGE_DIR)/eco.def
+	$(PYTHON) scripts/drc_windows.py $(CHANGE_DRC_RUNS) --die 330.534 184.68 --def $(CHANGE_DIR)/eco.def \
+	  --nets $(CHANGE_DIR)/change_nets.txt --map
 
 # slack by group, and the change's own paths, on the layout and parasitics
 # of the change's last whole sign-off run

@@ -416,15 +416,16 @@ if {[info exists ::env(SLACK_PATHS)]} {
         }
         set fields [list $mode $corner $name]
         set ends {}
+        set arguments [eval list $selection]
         foreach side {max min} {
-            set found [find_timing_paths {*}[subst $selection] -path_delay $side -group_path_count 1]
+            set found [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1]
             if {[llength $found] == 0} {
                 error "slack: the path $name has no timed path ($side)"
             }
             set end [lindex $found 0]
             lappend fields [format %.3f [get_property $end slack]]
             set ends [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-            report_checks {*}[subst $selection] -path_delay $side -format full_clock_expanded \
+            report_checks {*}$arguments -path_delay $side -format full_clock_expanded \
                 -fields {slew capacitance fanout} -digits 2 >> $out_dir/${mode}_${corner}_named.rpt
         }
         puts $named_out [join [concat $fields $ends] \t]

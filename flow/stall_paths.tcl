@@ -1,8 +1,8 @@
 # paths of release 2.2's change that make slack names, by mode: the
 # arguments of find_timing_paths, with the spares that the change stage
 # chose in release 2.1's layout (runs change-1 and signoff-9)
-set named_paths {
-    in_valid_to_in_ready func {-from [get_ports in_valid] -to [get_pins {u_ingress.in_ready$_DFF_P_/D}]}
+source [file join [file dirname [info script]] ingress_paths.tcl]
+lappend named_paths {*}{
     held_off_capture func {-from [get_ports in_valid] -to [get_pins spare_b00_3_00/D]}
     started_to_held_off func {-from [get_pins spare_c1_1_00/CLK] -to [get_pins spare_b00_3_00/D]}
     flag_set func {-from [get_pins spare_b00_3_00/CLK] -to [get_pins spare_reg_file_00/D]}
