@@ -533,7 +533,7 @@ slack:
 	  done; done | awk 'NR == 1 || $$1 != "mode"'; \
 	} > $(SLACK_DIR)/near.tsv
 	@grep -v '^#' $(SLACK_DIR)/slack.tsv | cut -f 1-9 | column -t
-	@$(if $(SLACK_PATHS),{ echo "# gathered by make slack: the paths of $(SLACK_PATHS), each mode and corner"; \
+	@$(if $(SLACK_PATHS),{ echo "# gathered by make slack: the paths of $(SLACK_PATHS) in each mode and corner"; \
 	  for sdc in $(SLACK_SDCS); do for corner in $(SLACK_CORNERS); do \
 	    grep -v '^#' $(SLACK_DIR)/$$(basename $$sdc .sdc)_$${corner}_named.tsv; \
 	  done; done | awk 'NR == 1 || $$1 != "mode"'; } > $(SLACK_DIR)/named.tsv && \

@@ -382,7 +382,7 @@ Run names refer to the table of runs.
    * - E1
      - ``in_valid`` reaches only the acceptance term, ``in_valid`` and ``in_ready``, which is not registered. With run 0 and both buffers full, no register differs between an offered beat and none. A tap at the register file lies about 200 um from the pin and loads the ``in_valid`` to ``in_ready`` path, which has about 66 ps of setup slack at SS.
      - serious
-     - The held-off condition is formed and registered in the spare island nearest the ``in_valid`` pin, from the output net of the ``in_valid`` port buffer and the ``in_ready`` register, so the port's own net gains no load. The flag is set one edge after the held-off beat, as :doc:`interface` states.
+     - The held-off condition is formed and registered in the spare island nearest the ``in_valid`` pin, from the output net of the first cell on the pin (an inverter in release 2.1's layout) and ``in_ready`` taken at the accept gate, so the port's own net gains no load. The flag is set one edge after the held-off beat, as :doc:`interface` states. That cell stands about 35 um from the island, so the path lost 32.1 ps but keeps +35.0 ps (run slack-5).
      - ``make slack`` on the changed layout, with the ``in_valid`` to ``in_ready`` path and the new paths at SS and FF beside release 2.1's (run slack-5). The testbench case ``stall_flag``, with run 0, both buffers full and ``in_valid`` held 100 cycles, and a STATUS read with bit 8 set
    * - E2
      - The synchronized reset releases the logic at edge 3 after ``rst_n`` rises, while ``in_ready`` is still 0 at that edge. A beat offered from the first cycle after the rise is held off at that edge and sets a flag that nothing but the core reset blocks, so STATUS reads 0x111 once the initialization is done.

@@ -453,7 +453,7 @@ The spares stand in islands, placed by ``flow/spares.tcl`` after the column regi
 
 All spares are LVT, so the SLVT share can only fall.
 Every spare input, the register's clock, data, scan input and scan enable among them, is tied low through a tie cell of its own island, and every spare output is left open.
-A spare register therefore holds no clock until a metal change gives it one, and it stays off the scan chains.
+A spare register therefore holds no clock until a metal change gives it one, and it stays off the scan chains until that change splices it into one.
 
 The islands lie on a 25 um grid over the logic band, starting half a pitch in from the core's south-west corner, with three more in each SRAM channel at a sixth, a half and five sixths of the row's height.
 A grid point in the keep-out or on S is dropped.
@@ -482,7 +482,7 @@ Scan chains
 -----------
 
 Every flip-flop is swapped for its scan twin right after the floorplan, with its scan enable on ``scan_en``.
-The spare registers come later and stay off the chains.
+The spare registers come later and stay off the chains, but for those that a metal change uses and splices in (three in release 2.2).
 The twins have an inverting output only, so a chain inverts the data at every stage.
 After the first global placement the flip-flops are stitched into 16 chains by location.
 Chain 15 holds the flip-flops clocked by ``reg_clk``.
@@ -517,6 +517,6 @@ Checks
    * - column registers
      - every register of the plan is fixed on its planned site and orientation inside its lane's slice, bits follow in order north and then east, and no register that the names select is left out of the plan
    * - scan chains
-     - 16 chains run from ``scan_in[N]`` to ``scan_out[N]`` through every scan flip-flop but the spares once, chains 0 to 14 differ by one at most, and none ends on a synchronizer's first stage
+     - 16 chains run from ``scan_in[N]`` to ``scan_out[N]`` through every scan flip-flop but the unused spares once, chains 0 to 14 differ by one at most, and none ends on a synchronizer's first stage
    * - output nets
      - on a routed DEF only, every output port is alone on its net with one driver

@@ -4,7 +4,8 @@ Integration notes
 ``iolite_svd`` is delivered as a flat ASAP7 hard macro with its views, for the baseband top of the tri-band chip, which carries three copies, one per radio.
 Release 2.0 has two update lanes (``LANES`` = 2) in a die of 330.534 x 184.680 um, against one lane in a die of 297.108 x 166.050 um in releases 1.0 and 1.1.
 Release 2.1 keeps release 2.0's RTL, function, outline and abstract, and adds spare cells to the base layers for metal-only changes.
-Figures on this page name their run: signoff-8, release-2.1 and handoff-5 are release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
+Release 2.2 is release 2.1's base layers with one metal-only change, STATUS bit 8 (``stalled``).
+Figures on this page name their run: signoff-9, release-2.2, slack-5 and handoff-6 are release 2.2's, signoff-8, release-2.1 and handoff-5 release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
 
 Views
 -----
@@ -36,6 +37,9 @@ Views
    * - Placement scripts and their database
      - ``make handoff``
      - ``build/iolite_svd/handoff/columns.tcl``, ``spares.tcl``, ``iolite_svd_pdn.def``
+
+Release 2.2's views come from the changed layout: ``make eco-handoff`` writes the GDS, netlist, parasitics, constraints and timing models to ``build/iolite_svd_eco/handoff``, and ``make eco-release`` commits its Liberty to ``release/2.2/iolite_svd_ss.lib`` and ``iolite_svd_ff.lib``.
+Its LEF is ``release/iolite_svd.lef``, which ``make eco-handoff`` holds byte for byte to the one it writes, and its placement scripts are release 2.1's.
 
 The views come from the database of the ECO stage, the last of the flow, and the files in ``build/iolite_svd/handoff`` are written again by every ``make handoff``.
 The three views in ``release/`` are generated files, each opening with the command that made it.
@@ -136,7 +140,124 @@ A change reroutes only the nets it touches: the trial change of run eco-trial-1,
 
 A change that is released carries its RTL and testbench change as a patch in ``eco/`` that make applies to a copy, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table against this base (base layers, pins, pin order and outline kept, the layers above M7 kept).
 Its whole run compares the changed netlist with the patched RTL, and the reset test, the scan test and ``make check-spares`` with its list of used pins run on its layout.
-The kit's deck runs on windows that the sign-off draws, so such a change also runs drc with further seeds until every window that a rerouted net crosses has been drawn.
+The kit's deck runs on windows that the sign-off draws, so such a change also runs drc with further seeds on the windows that its rerouted nets cross.
+Release 2.2 is such a change (below): ``make eco-change`` applies ``flow/stall_flag.tcl`` to release 2.1's layout, and ``signoff/iolite_svd_eco.toml`` signs it off.
+The router moves neighbouring wires to make way for a change's nets, so the stage holds the wires of every net near the change as special wires while it routes, and only the change's own nets are rerouted.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout with one metal-only change: STATUS bit 8, ``stalled``, which records that a beat was held off at ingress since firmware last cleared it (STATUS in :doc:`interface`).
+Firmware reads STATUS (0x10) and finds bit 8 set after any edge at which ``in_valid`` was high and ``in_ready`` low, from edge 4 after ``rst_n`` rises on.
+It clears the flag by writing STATUS with bit 8 at 1; the rest of that write is ignored, and a beat held off at the edge of the write sets the flag again.
+The core reset clears the flag and the register-port reset keeps it.
+The reset value of STATUS stays 0x00000010, and on release 2.1 bit 8 reads 0.
+
+The ports, pins, outline, LEF and throughput are release 2.1's: the LEF of release 2.2 is the same file as release 2.1's and 2.0's, so a top that placed release 2.0 or 2.1 keeps its placement and takes release 2.2's GDS, netlist, parasitics, constraints and timing models (``release/2.2/iolite_svd_ss.lib`` and ``_ff.lib``).
+
+Masks
+~~~~~
+
+Every cell, fill and taps included, stands where it stood in release 2.1, with the same master, and M8, M9 and the vias V7 to V9 are unchanged (the frozen check of run signoff-9 against release 2.1's layout, rebuilt from commit f0e1aaa by ``make base-2.1``).
+The change has shapes on M1 to M7 and on the vias V1 to V6, so these 13 masks are cut again; the front-end layers, V0 and the layers from V7 up are release 2.1's.
+
+Spares
+~~~~~~
+
+The change uses 17 of the 1,460 spares, in four islands, and reroutes 44 nets, every one of them in its own list (run change-1).
+
+.. list-table:: Spares of release 2.2 (run change-1)
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Left
+   * - SDFHx1
+     - 3
+     - 143
+   * - NAND2x1
+     - 0
+     - 292
+   * - NOR2x1
+     - 3
+     - 289
+   * - INVx1
+     - 4
+     - 215
+   * - AOI22x1
+     - 2
+     - 144
+   * - OAI22x1
+     - 1
+     - 145
+   * - XOR2x1
+     - 0
+     - 146
+   * - BUFx2
+     - 4
+     - 69
+
+In the islands that the change used, reg_file has no AOI22x1 or BUFx2 left, b00_3 no INVx1 or BUFx2, and c1_0 and c1_1 no BUFx2; each of the four keeps at least one SDFHx1.
+
+Scan chains of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three new registers joined chains 0, 3 and 7, which had 1,257 registers, so those chains now have 1,258, as many as the longest, and shift out their data as shifted in.
+The ``reg_clk`` chain takes none (Scan below).
+
+.. list-table:: Scan chains of release 2.2, run change-1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Output
+   * - 11
+     - ``clk``
+     - 1,257
+     - inverted
+   * - 0 to 10, 12 to 14
+     - ``clk``
+     - 1,258
+     - as shifted in
+   * - 15
+     - ``reg_clk``
+     - 138
+     - as shifted in
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (signoff-8)
+     - Release 2.2 (signoff-9)
+   * - setup slack at SS
+     - +9.2 ps
+     - +9.0 ps
+   * - hold slack at FF
+     - +10.3 ps
+     - +10.3 ps
+   * - ``in_valid`` to ``in_ready`` at SS
+     - +67.1 ps (run slack-5)
+     - +35.0 ps (run slack-5)
+   * - power at TT in the workload
+     - 95.30 mW
+     - 95.31 mW
+   * - static drop by the sign-off, VDD and VSS
+     - 0.55%, 0.70%
+     - 0.55%, 0.70%
+   * - SLVT share
+     - 28.01%
+     - 28.01%
+   * - symbol cycles
+     - 9,489
+     - 9,489
+
+The change's own paths keep at least 119 ps of setup at SS and 17.7 ps of hold at FF, its scan hops in shift among them (run slack-5).
+The ``in_valid`` to ``in_ready`` path lost 32.1 ps at SS, because the first cell on the ``in_valid`` pin stands about 35 um from the island nearest the pin, where the held-off condition is formed, and its output gained that branch.
 
 Pins
 ----
@@ -478,7 +599,7 @@ The top must balance its own clock at the block's ``clk`` port against these ins
 Scan
 ----
 
-All 19,004 flip-flops are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+All 19,004 flip-flops of release 2.1 are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and release 2.2 adds three (Scan chains of release 2.2).
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``reg_clk`` carry the 100 MHz shift clock, and every clock gate is open.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk`` registers.
 The scan flip-flops of the kit have an inverting output, so a chain with an odd number of inversions delivers its data inverted.

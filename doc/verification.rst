@@ -152,6 +152,33 @@ Every run releases both resets at their stated levels with both clocks at their 
 The eight runs together take about 562,000 ``clk`` cycles with two update lanes (about 910,000 with one).
 A run that fails stays in the list, and its miss is kept among the open items of the sign-off, with its reason, until it passes.
 
+Release 2.2
+-----------
+
+Release 2.2's testbench is the patched copy in ``build/eco_source/tree`` (``make eco-source``), which ``signoff/iolite_svd_eco.toml`` runs; the testbench and cases above stay unpatched and bind release 2.1's configuration.
+The patch keeps every run and check above, and changes five expected STATUS reads of ``stalls``, ``back_to_back`` and ``mixed`` from bit 8 at 0 to 1, each listed with its reason in ``eco/README.rst``.
+It reads its cases from the copy, takes bit 8 of every STATUS read from the reference model's flag, and adds two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``+test=stall_flag``
+     - no flag while every symbol finds a buffer free, then a third symbol held off behind an update and a full buffer sets it. Reads (one with 0xFFFFFFFF on ``reg_wdata``), STATUS writes with bit 8 at 0, and bit 8 written to CONTROL, GROUPS and unused addresses keep it, and a write of 0x100 clears it. Run at 0 with both buffers full and a beat offered for 100 cycles reads 0x1A1. A clearing write while a beat is held off at every edge, checked by an assertion, leaves bit 8 at 1
+     - E1, E6
+   * - ``+test=stall_resets``
+     - a beat offered through the first reset and from the first cycle after a later core reset leaves bit 8 at 0 in the first access after the reset. A core reset with the flag set clears it, and a register-port reset in mid-traffic keeps it, each read in the first access after the reset. A scan shift of 300 cycles, then ``scan_en`` low and both resets, after which the flag works again
+     - E2
+
+The order of a set and a clear at one edge cannot be seen at the pins, since the edge at which the core performs a write is not, and a beat held off at the clearing edge sets the flag again one edge later.
+The RTL therefore carries the assertion ``set_wins`` (a held-off beat out of reset is followed by the flag set), and with the RTL changed so that the clear wins, ``stall_flag`` fails on it in the simulator while its own reads pass.
+The assertion is not in the netlists, so the gate-level runs hold the order only through the reads.
+The model's own tests check the order edge by edge.
+
+In run signoff-9 the ten runs pass on the patched RTL, on the spliced reference netlist and on the changed layout's netlist from three random starts and all ones, coverage reaches 99.87% of lines and 99.66% of branches, and the mutant check catches 28 of 30 and 19 of 20 in control logic, with the three survivors of release 2.1 (below) and none in the new logic.
+
 Mutation result
 ---------------
 
