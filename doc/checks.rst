@@ -67,6 +67,30 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
      - ``make check-lef-pins``
      - the hand-off LEF and release 2.0's committed LEF
      - the same size, and every pin with the same direction, use, layer and shapes, in the same order
+   * - base layout of release 2.2
+     - ``make base-2.1``
+     - release 2.1's commit, in a work tree of its own
+     - the rebuilt layout's sha256 is release 2.1's (c5904935...), seen to fail on a checksum changed in its last digit
+   * - the change's base
+     - part of ``make eco-change``
+     - the checkout's routed DEF
+     - the same sha256 as release 2.1's layout
+   * - the change's nets
+     - ``python3 scripts/check_change_nets.py CONFIG LIST``, part of ``make eco-change``
+     - the change's configuration and its net list
+     - the bound on rerouted nets equals the count of the list, seen to fail with a bound of 43 against 44 nets
+   * - the change's spares
+     - ``make eco-spares``
+     - the changed DEF, the spare table and the change's used pins
+     - every unused spare as in ``make check-spares``, and each used pin on the net that the change gives
+   * - the change's reference
+     - ``python3 scripts/eco_netlist.py``, in ``make eco-synth``
+     - release 2.1's synthesized netlist and the patched RTL's
+     - every register and output of the spliced netlist agrees with the patched RTL's netlist in 512 random vectors; with ``--check`` it was seen to fail on a copy whose ``stalled`` register takes its own output as its next state
+   * - DRC windows of a change
+     - ``make drc-windows-change``
+     - the sign-off runs' DRC folders and the change's DEF and net list
+     - every window that a net of the change crosses was drawn by some run; it fails while one was not
 
 SLVT share
 ----------

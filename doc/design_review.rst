@@ -353,7 +353,7 @@ It also found that the typical fixes fit one island: a sticky flag with a write-
      - ``make check-spares`` holds every spare input to its tie and every output open, so it fails on every metal change by design (38 faults on the trial), and it cannot tell a change that used its spares as planned from one that left a used pin on its tie.
      - moderate
      - The check takes the list of pins that a change uses, with their nets, which the change's stage writes. It holds the listed pins to their nets and every other spare pin as before.
-     - ``make metal-trial-check``, which passes with the trial's list and fails with one used pin left out of it (run eco-trial-1)
+     - ``make metal-trial-check`` of release 2.1, which passed with the trial's list and failed with one used pin left out of it (run eco-trial-1); ``make eco-spares`` does the same for release 2.2's change
 
 Lesser findings, not counted:
 

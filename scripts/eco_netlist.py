@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--check", action="store_true", help="compare an existing --out with the new netlist only")
     arguments = parser.parse_args()
 
     cells = read_libraries(arguments.lib)
@@ -245,6 +246,10 @@ def main():
         if direction == "output" and new_value(port) != released_value(port):
             sys.exit(f"FAIL eco netlist: output {port} differs, which a metal-only change does not allow here")
     print(f"eco netlist: {len(added)} registers added ({', '.join(added)}), {len(changed)} changed ({', '.join(changed)})")
+
+    if arguments.check:
+        compare(arguments, cells, new, registers, new_value, free, mask)
+        return
 
     # cones of the new netlist, joined to the released netlist by the names
     # of registers and ports
@@ -348,7 +353,11 @@ def main():
     Path(arguments.out).write_text("\n".join(text) + "\n")
     print(f"eco netlist: {len(copied)} gates copied, {len(swept)} released gates swept, {len(rewired)} pins rewired")
 
-    # the result against the new netlist
+    compare(arguments, cells, new, registers, new_value, free, mask)
+
+
+def compare(arguments, cells, new, registers, new_value, free, mask):
+    """The spliced netlist against the new one, register by register and port by port."""
     spliced = Netlist(arguments.out)
     spliced_value = simulate(spliced, cells, free, mask)
     faults = []
@@ -366,9 +375,8 @@ def main():
     if faults:
         print(f"FAIL eco netlist: {len(faults)} differences from {arguments.new} in {64 * WORDS} vectors, first {faults[:5]}")
         sys.exit(1)
-    print(f"PASS eco netlist: {len(registers)} registers and {len(new.ports)} ports of {arguments.out} "
+    print(f"PASS eco netlist: {len(registers)} registers and state cells and {len(new.ports)} ports of {arguments.out} "
           f"agree with {arguments.new} in {64 * WORDS} random vectors")
-
 
 if __name__ == "__main__":
     main()
