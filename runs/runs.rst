@@ -469,6 +469,76 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-7`
+   * - change-1
+     - a5e8418, copy of the layout of signoff-8
+     - release 2.2's metal-only change, 17 spares, 44 nets rerouted, 0 cells moved, six tries
+     - +5.6
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 37,853 (63%)
+     - :doc:`change-1`
+   * - signoff-9
+     - a5e8418, layout of change-1
+     - whole sign-off of ``iolite_svd_eco`` with the record, ``SIGNOFF PASS``, 50 min at ``-j 8``, 19.9 GB
+     - +9.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`signoff-9`
+   * - slack-5
+     - 89cee9b, layout of signoff-9
+     - slack by group and the change's paths
+     - +9.0
+     - 0
+     - +10.3
+     - 
+     - 
+     - 
+     - :doc:`slack-5`
+   * - handoff-6
+     - a5e8418, layout of change-1
+     - release 2.2's views and their checks, the LEF release 2.1's file
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff-6`
+   * - drc-5
+     - 89cee9b, layout of signoff-9
+     - five more DRC draws, 53 of the change's 73 windows checked
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-5`
+   * - release-2.2
+     - 9a56c6d, clean clone
+     - ``make -j 3 signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS`` of both configurations, 31 checks each, 1 h 50 min, 36.5 GB
+     - +9.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`release-2.2`
+   * - ci-8
+     - 9a56c6d, clean clone
+     - ``.ci/run``, 24 of 24 steps in 22 min 8 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-8`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.

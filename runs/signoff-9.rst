@@ -3,7 +3,7 @@ signoff-9: the whole sign-off of release 2.2's change, with the record
 
 The layout of run change-1 (``build/iolite_svd_eco/eco.def`` sha256 e1239e86) was signed off at commit a5e8418 in the working tree, with the patched copy of ``make eco-source``, the spliced reference of ``make eco-synth`` as ``files.synth``, release 2.1's layout from ``make base-2.1`` as the start of the frozen check, and release 2.2's Liberty of ``make eco-release`` under ``[[rebuilt]]``.
 ``signoff run signoff/iolite_svd_eco.toml -j 8 --out build/iolite_svd_eco/signoff --record`` ran every check, as ``make signoff SIGNOFF_FLAGS=--record`` does for this configuration, beside a DRC draw and an equivalence run.
-It took 49 min 46 s, and its largest process held 19.4 GB.
+It took 49 min 46 s, and its largest process held 19.9 GB (18.5 GiB).
 
 ::
 
