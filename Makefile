@@ -818,7 +818,7 @@ $(CHANGE_GDS): $(CHANGE_DIR)/gds.stamp
 $(CHANGE_DIR)/synth.stamp: $(ECO_SOURCE)/design.json FORCE
 	$(call stamp,$(TOP) $(DONT_USE) $(LEAK_PRICE) $(SLOW_LIBS),$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
-$(CHANGE_DIR)/synth/synth.v: RTL := $(ECO_RTL)
+$(CHANGE_DIR)/synth/synth.v: private RTL := $(ECO_RTL)
 $(CHANGE_DIR)/synth/synth.v: $(CHANGE_DIR)/synth.stamp
 	$(call synthesize,$(CHANGE_DIR)/synth,$(TOP),,)
 
@@ -827,22 +827,39 @@ $(CHANGE_DIR)/splice.stamp: $(CHANGE_DIR)/synth/synth.v $(BUILD)/1_synth.v FORCE
 
 $(CHANGE_DIR)/1_synth.v: $(CHANGE_DIR)/splice.stamp
 	$(PYTHON) scripts/eco_netlist.py $(BUILD)/1_synth.v $(CHANGE_DIR)/synth/synth.v \
-	  $(addprefix --lib ,$(SLOW_LIBS)) --out $@
+	  $(addprefix --lib ,$(SLOW_LIBS)) --out $@ --registers $(CHANGE_DIR)/spliced_registers.txt
 
-.PHONY: eco-change eco-rtl-synth eco-synth eco-equiv eco-equiv-synth eco-spares eco-scan eco-floorplan
+# the stages that guide the proofs against the patched RTL: release 2.1's
+# synthesis stages, which lead to the netlist that the layout keeps, with
+# the registers that the splice took and their cones from the patched RTL's
+# stages (a guide only: the proof takes nothing in it as true)
+$(CHANGE_DIR)/stages.stamp: $(CHANGE_DIR)/1_synth.v FORCE
+	$(call stamp,stages,scripts/eco_stages.py $(CHANGE_DIR)/spliced_registers.txt $(CHANGE_DIR)/synth/synth.v $(BUILD)/1_synth.v)
+
+$(CHANGE_DIR)/stages/ladder.txt: $(CHANGE_DIR)/stages.stamp
+	rm -rf $(CHANGE_DIR)/stages
+	$(PYTHON) scripts/eco_stages.py $(BUILD)/synth/stages $(CHANGE_DIR)/synth/stages \
+	  --registers $(CHANGE_DIR)/spliced_registers.txt --out $(CHANGE_DIR)/stages
+
+.PHONY: eco-change eco-rtl-synth eco-synth eco-stages eco-equiv eco-equiv-synth eco-equiv-rtl eco-spares eco-scan eco-floorplan
 eco-change: $(CHANGE_OUTPUTS) $(CHANGE_GDS)
 eco-rtl-synth: $(CHANGE_DIR)/synth/synth.v
 eco-synth: $(CHANGE_DIR)/1_synth.v
 
-# The change's netlist is proved equal to the spliced reference, which
-# keeps release 2.1's structure, with the stages of release 2.1's synthesis
-# as hints. The reference against the patched RTL (eco-equiv-synth) left 24
-# to 32 compare points of a lane's dot products undecided in 30 minutes,
-# since the patched RTL's elaboration numbers its cells apart from the
-# hints', so it runs outside CI.
-eco-equiv-synth: RTL := $(ECO_RTL)
-eco-equiv-synth: $(CHANGE_DIR)/1_synth.v
-	$(call prove,$(CHANGE_DIR)/equiv_synth,$(CHANGE_DIR)/1_synth.v,$(BUILD)/synth/stages,)
+eco-stages: $(CHANGE_DIR)/stages/ladder.txt
+
+# Proofs of the change against the patched RTL, guided by the spliced
+# stages: the spliced reference (files.synth of the change's sign-off), and
+# the changed layout's netlist with its scan chains. eco-equiv proves the
+# layout's netlist equal to the spliced reference, guided by release 2.1's
+# own stages.
+eco-equiv-synth: private RTL := $(ECO_RTL)
+eco-equiv-synth: $(CHANGE_DIR)/1_synth.v $(CHANGE_DIR)/stages/ladder.txt
+	$(call prove,$(CHANGE_DIR)/equiv_synth,$(CHANGE_DIR)/1_synth.v,$(CHANGE_DIR)/stages,)
+
+eco-equiv-rtl: private RTL := $(ECO_RTL)
+eco-equiv-rtl: $(CHANGE_DIR)/eco.v $(CHANGE_DIR)/stages/ladder.txt
+	$(call prove,$(CHANGE_DIR)/equiv_rtl,$(CHANGE_DIR)/eco.v,$(CHANGE_DIR)/stages,scan)
 
 eco-equiv: $(CHANGE_DIR)/eco.v $(CHANGE_DIR)/1_synth.v
 	$(call prove_netlists,$(CHANGE_DIR)/equiv_layout,$(CHANGE_DIR)/1_synth.v,$(CHANGE_DIR)/eco.v,$(BUILD)/synth/stages)

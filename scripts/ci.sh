@@ -91,6 +91,7 @@ flow_lane() {
     run_step eco-synth -o $build/1_synth.v -o $change/synth/synth.v eco-synth
     wait
     run_step eco-equiv -o $change/eco.v -o $change/1_synth.v -o $build/1_synth.v eco-equiv &
+    run_step eco-equiv-synth -o $change/1_synth.v -o $build/1_synth.v -o $change/synth/synth.v eco-equiv-synth &
     run_step eco-spares -o $change/eco.def eco-spares &
     wait
 }
@@ -106,7 +107,7 @@ wait
 # step that this list leaves out.
 steps="sources model units-arithmetic units-update units-control place early check-floorplan
     check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed
-    check-spares-routed eco-sources eco-model eco-rtl-synth eco-change eco-synth eco-equiv eco-spares"
+    check-spares-routed eco-sources eco-model eco-rtl-synth eco-change eco-synth eco-equiv eco-equiv-synth eco-spares"
 passed=0
 failed=0
 for path in "$log_dir"/*.result; do

@@ -183,6 +183,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--check", action="store_true", help="compare an existing --out with the new netlist only")
+    parser.add_argument("--registers", help="file to list the registers added and changed, one instance a line")
     arguments = parser.parse_args()
 
     cells = read_libraries(arguments.lib)
@@ -246,6 +247,8 @@ def main():
         if direction == "output" and new_value(port) != released_value(port):
             sys.exit(f"FAIL eco netlist: output {port} differs, which a metal-only change does not allow here")
     print(f"eco netlist: {len(added)} registers added ({', '.join(added)}), {len(changed)} changed ({', '.join(changed)})")
+    if arguments.registers:
+        Path(arguments.registers).write_text("".join(name.lstrip("\\") + "\n" for name in added + changed))
 
     if arguments.check:
         compare(arguments, cells, new, registers, new_value, free, mask)
