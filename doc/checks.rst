@@ -87,6 +87,18 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
      - ``python3 scripts/eco_netlist.py``, in ``make eco-synth``
      - release 2.1's synthesized netlist and the patched RTL's
      - every register and output of the spliced netlist agrees with the patched RTL's netlist in 512 random vectors; with ``--check`` it was seen to fail on a copy whose ``stalled`` register takes its own output as its next state
+   * - the change's proof guide
+     - ``python3 scripts/eco_stages.py``, in ``make eco-stages``
+     - release 2.1's synthesis stages, the patched RTL's, and the registers that the splice took
+     - every register of the list is found in each patched stage, and each cone ends on registers, ports and macro pins that release 2.1's stage holds; it stops otherwise. Not a check of its own: the proof takes nothing in the stages as true
+   * - the change's reference against the patched RTL
+     - ``make eco-equiv-synth``
+     - the spliced reference, the patched RTL and the spliced stages
+     - EQUIVALENT, a complete proof (run equiv-1); seen to fail on a copy of the reference with one gate of the ``read_data[8]`` cone changed
+   * - the changed layout's netlist against the patched RTL
+     - ``make eco-equiv-rtl``
+     - the changed netlist with its scan chains, the patched RTL and the spliced stages
+     - a listed miss: INCONCLUSIVE, no relation between the registers found (run equiv-1). ``make eco-equiv`` and ``make eco-equiv-synth`` cover the same link in two proofs
    * - DRC windows of a change
      - ``make drc-windows-change``
      - the sign-off runs' DRC folders and the change's DEF and net list

@@ -539,6 +539,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-8`
+   * - equiv-1
+     - d5cce32
+     - ``make eco-equiv-synth``: release 2.2's reference EQUIVALENT to the patched RTL in 36 s, guided by release 2.1's stages with the change spliced in; seen to fail on a changed gate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`equiv-1`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
