@@ -549,6 +549,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`equiv-1`
+   * - ci-9
+     - 6512fdb, clean clone
+     - ``.ci/run``, 25 of 25 steps in 23 min 36 s, the proof of the change's reference against the patched RTL among them
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-9`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
