@@ -559,6 +559,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-9`
+   * - signoff-10
+     - 6512fdb, layout of signoff-9
+     - ``signoff run signoff/iolite_svd_eco.toml``, every check, ``SIGNOFF PASS``, 31 checks, the record's 18 figures equal (release 2.1's half of the same call was ended for memory and left no report)
+     - +9.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`signoff-10`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
