@@ -918,17 +918,18 @@ eco-model: $(ECO_SOURCE)/design.json
 # the change's nets, its spares and the DRC windows that its nets cross,
 # filled where a run of CHANGE_DRC_RUNS checked them
 CHANGE_DRC_RUNS ?= $(CHANGE_DIR)/signoff $(wildcard $(CHANGE_DIR)/drc_seed*)
+DRC_WINDOWS_JOBS ?= 4
 CHANGE_PICTURE_TITLE ?= release 2.2: the nets of the change and the DRC windows that they cross
 
 .PHONY: picture-change drc-windows-change
 picture-change: $(CHANGE_DIR)/eco.def
 	@mkdir -p $(CHANGE_DIR)/pictures
 	$(PYTHON) scripts/picture_change.py --def $(CHANGE_DIR)/eco.def --nets $(CHANGE_DIR)/change_nets.txt \
-	  --spares $(CHANGE_DIR)/base/3_1_spares.tsv --used $(CHANGE_DIR)/used_spares.tsv --runs $(CHANGE_DRC_RUNS) \
+	  --spares $(CHANGE_DIR)/base/3_1_spares.tsv --used $(CHANGE_DIR)/used_spares.tsv --runs $(CHANGE_DRC_RUNS) --jobs $(DRC_WINDOWS_JOBS) \
 	  --title "$(CHANGE_PICTURE_TITLE)" --out $(CHANGE_DIR)/pictures/change.png
 
 drc-windows-change: $(CHANGE_DIR)/eco.def
-	$(PYTHON) scripts/drc_windows.py $(CHANGE_DRC_RUNS) --die 330.534 184.68 --def $(CHANGE_DIR)/eco.def \
+	$(PYTHON) scripts/drc_windows.py $(CHANGE_DRC_RUNS) --jobs $(DRC_WINDOWS_JOBS) --die 330.534 184.68 --def $(CHANGE_DIR)/eco.def \
 	  --nets $(CHANGE_DIR)/change_nets.txt --map
 
 # slack by group, and the change's own paths, on the layout and parasitics

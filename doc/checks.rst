@@ -102,7 +102,7 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
    * - DRC windows of a change
      - ``make drc-windows-change``
      - the sign-off runs' DRC folders and the change's DEF and net list
-     - every window that a net of the change crosses was drawn by some run; it fails while one was not
+     - every window that a net of the change crosses was drawn by some run whose report holds a drc check that passed; it fails while a window was not, and on a folder whose run did not finish or whose drc did not pass (both seen in run drc-6)
 
 SLVT share
 ----------

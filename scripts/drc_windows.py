@@ -5,11 +5,18 @@ shapes that touch the window, long wires whole. The die is cut into the
 fewest columns and rows of at most 10 um, and a window is named by the cell
 that holds the middle of its shorter shapes' centers (10th to 90th
 percentile).
+
+A folder counts only where its report.json says that the drc check ran to
+the end and passed: the window layouts are cut in a run's first minutes, so
+a run that was stopped, crashed or failed leaves windows that the deck did
+not clear.
 """
 
 import argparse
 import glob
+import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -43,6 +50,39 @@ def window_of(path, pitch):
     x = (x_centers[low] + x_centers[high]) / 2
     y = (y_centers[low] + y_centers[high]) / 2
     return (math.floor(x / pitch[0]), math.floor(y / pitch[1]))
+
+
+def run_windows(run, pitch, jobs=1):
+    """The windows of one finished run, from its window layouts, in jobs processes."""
+    drc_passed(run)
+    paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    if not paths:
+        sys.exit(f"{run}: no window layouts in drc/")
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            windows = set(pool.starmap(window_of, [(path, pitch) for path in paths]))
+    else:
+        windows = {window_of(path, pitch) for path in paths}
+    if len(windows) != len(paths):
+        sys.exit(f"{run}: {len(paths)} window layouts name only {len(windows)} windows")
+    return windows
+
+
+def drc_passed(run):
+    """Stops unless the run's report.json holds a drc check that passed."""
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        sys.exit(f"{run}: no report.json, so the run did not finish and its windows are not counted")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"{path}: unreadable ({error})")
+    check = report.get("checks", {}).get("drc")
+    if not isinstance(check, dict):
+        sys.exit(f"{path}: no drc check, so its windows are not counted")
+    if check.get("status") != "pass":
+        sys.exit(f"{path}: drc is {check.get('status')!r}, not 'pass', so its windows are not counted")
 
 
 def net_windows(def_path, names, pitch):
@@ -103,6 +143,7 @@ def main():
                         help="print the die's windows, north row first: # checked by some run, . by none, "
                              "and with --nets, o a window of those nets that a run checked, X one that none did")
     parser.add_argument("--def", dest="def_path", help="layout whose nets --nets names")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that read the window layouts")
     parser.add_argument("--nets", help="file of net names, the first word of each line, whose windows must be checked")
     arguments = parser.parse_args()
 
@@ -112,14 +153,7 @@ def main():
     total = columns * rows
     union = set()
     for run in arguments.runs:
-        paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
-        if not paths:
-            sys.exit(f"{run}: no window layouts in drc/")
-        windows = set()
-        for path in paths:
-            windows.add(window_of(path, pitch))
-        if len(windows) != len(paths):
-            sys.exit(f"{run}: {len(paths)} window layouts name only {len(windows)} windows")
+        windows = run_windows(run, pitch, arguments.jobs)
         new = len(windows - union)
         union |= windows
         print(f"{run}: {len(windows)} windows, {new} not in the runs before it")

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--spares", required=True, help="the spare table of the spare stage")
     parser.add_argument("--used", required=True, help="the change's used spares: instance, pin and net")
     parser.add_argument("--runs", nargs="*", default=[], help="sign-off output folders with drc windows")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that read the window layouts")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -55,8 +56,7 @@ def main():
         crossed |= crossed_by_net
     checked = set()
     for run in arguments.runs:
-        for path in sorted(Path(run, "drc").glob("window*.gds")):
-            checked.add(drc_windows.window_of(str(path), pitch))
+        checked |= drc_windows.run_windows(str(run), pitch, arguments.jobs)
     for column, row in crossed:
         done = (column, row) in checked
         axes.add_patch(Rectangle((column * pitch[0], row * pitch[1]), pitch[0], pitch[1],
