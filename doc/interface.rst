@@ -4,10 +4,11 @@ Iolite-SVD interface
 This page gives what is seen at the ports and registers of ``iolite_svd``, fully enough to verify the block from it.
 Times are in cycles of ``clk`` unless a ``reg_clk`` cycle is named.
 
-The page holds for releases 2.1 and 2.2.
+The page holds for releases 2.1 to 2.3.
 Release 2.2 adds STATUS bit 8 (``stalled``), which records a beat held off at ingress.
-Its ports and throughput are those of release 2.1, and nothing else that is seen at the ports and registers changes.
 In release 2.1 bit 8 is reserved, so it reads 0 and ignores writes.
+Release 2.3 keeps it and gives a mode under the norm floor σ = 2^-4 in place of 0, so that the mode returns once the channel has it again (see Egress).
+Ports and throughput are those of release 2.1 in every release, and nothing else that is seen at the ports and registers changes.
 
 Ports
 -----
@@ -271,6 +272,8 @@ Egress
 Egress sends one beat per mode and group of the updated symbol, GROUPS x 4 beats in all, where GROUPS is the value sampled for that symbol.
 Beats come in group order from 0 to GROUPS-1, and within a group in mode order from 0 to 3.
 Each beat carries ``out_u`` = u_i and ``out_v`` = v_i of group ``out_group`` and mode i = ``out_mode``, packed as bank words, and ``out_sigma`` = σ_i.
+A mode whose n fell under the norm floor in the update carries its old u_i and ``out_sigma`` = 256 (2^-4), the σ of a mode exactly at the floor.
+Releases 2.1 and 2.2 send 0 for such a mode, and it stays at 0 until the bank initialization unless one LMS step lifts it over the floor.
 Groups that were not written in the symbol are sent too, with the values they kept.
 
 A beat is taken at a rising edge of ``clk`` at which ``out_valid`` and ``out_ready`` are both high.

@@ -210,7 +210,7 @@ The steps that depend only on bank values and x (a, h, b) run ahead of cycle 0, 
      - ``vector_vw_a``
      - V_i write at 40
 
-A mode under the n floor issues DEFL_R with t forced to 0, which passes r_i on unchanged, captures σ_i' = 0 and sends its u' beats without a write enable.
+A mode under the n floor issues DEFL_R with t forced to 0, which passes r_i on unchanged, captures σ_i' = 2^-4 (0 in releases 2.1 and 2.2) and sends its u' beats without a write enable.
 A mode under the m floor sends its v' beats without a write enable.
 
 Unit slots
