@@ -678,7 +678,7 @@ SOURCE_CHECKS := lock,design,bench,coverage,mutants
 sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SOURCE_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_sources
 
-# sign-off of the whole block, release 2.1 and the change of release 2.2
+# sign-off of the whole block, release 2.1 and the change of release 2.3
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -737,7 +737,7 @@ ci:
 clean:
 	rm -rf $(BUILD) $(TRIALS)
 
-# release 2.2's sources
+# the change's sources, releases 2.2 and 2.3
 # The change's RTL, reference model, testbench and case generator are
 # patches in eco/, applied in name order to a copy of the checkout's own
 # files, so that the checkout keeps building release 2.1. The copy's cases
@@ -762,14 +762,15 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/source.stamp
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json
 
-# release 2.2: STATUS.stalled by a metal-only change on release 2.1
+# release 2.3: STATUS.stalled and the sigma floor by a metal-only change on
+# release 2.1
 # The change starts from the checkout's own routed layout, which must be
 # release 2.1's file, so that CI needs no second build of the flow; the
 # sign-off's frozen check compares the result with the layout rebuilt from
 # release 2.1's commit (make base-2.1). The change's data is
 # flow/stall_flag.tcl and its stage flow/metal_change.tcl.
 CHANGE_DIR := build/$(TOP)_eco
-CHANGE_DATA := flow/stall_flag.tcl
+CHANGE_DATA := flow/stall_flag.tcl flow/sigma_floor.tcl
 CHANGE_CONFIG := signoff/$(TOP)_eco.toml
 CHANGE_BASE := $(CHANGE_DIR)/base/11_eco.odb $(CHANGE_DIR)/base/eco.def $(CHANGE_DIR)/base/3_1_spares.tsv
 CHANGE_OUTPUTS := $(CHANGE_DIR)/11_eco.odb $(CHANGE_DIR)/eco.def $(CHANGE_DIR)/eco.v $(CHANGE_DIR)/eco.spef \
@@ -874,7 +875,7 @@ eco-scan: $(CHANGE_DIR)/eco.v
 eco-floorplan: $(CHANGE_DIR)/eco.def
 	$(PYTHON) flow/check_floorplan.py --def $(CHANGE_DIR)/eco.def
 
-# release 2.2's views, written from the changed layout by the hand-off
+# release 2.3's views, written from the changed layout by the hand-off
 # rules with the change's folder as the build; the placement script of the
 # hand-off stays release 2.1's, and the LEF must be release 2.1's file
 CHANGE_MAKE := $(MAKE) --no-print-directory BUILD=$(CHANGE_DIR) -o $(CHANGE_DIR)/11_eco.odb \
@@ -890,8 +891,8 @@ eco-handoff: $(CHANGE_OUTPUTS) $(CHANGE_GDS)
 	@ls -l $(CHANGE_DIR)/handoff
 
 eco-release: eco-handoff
-	@mkdir -p $(RELEASE_DIR)/2.2
-	cp $(CHANGE_DIR)/handoff/$(TOP)_ss.lib $(CHANGE_DIR)/handoff/$(TOP)_ff.lib $(RELEASE_DIR)/2.2/
+	@mkdir -p $(RELEASE_DIR)/2.3
+	cp $(CHANGE_DIR)/handoff/$(TOP)_ss.lib $(CHANGE_DIR)/handoff/$(TOP)_ff.lib $(RELEASE_DIR)/2.3/
 
 # the change's own checks of the targets that the sign-off does not measure
 .PHONY: eco-project-checks
@@ -915,11 +916,17 @@ eco-sources: $(ECO_SOURCE)/design.json
 eco-model: $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE)/tree && $(PYTHON) -m pytest -q model/tests
 
+# the update engine testbench on the patched RTL and model, whose floor
+# cases write the sigma floor
+.PHONY: eco-units
+eco-units: $(ECO_SOURCE)/design.json
+	$(MAKE) -C tests/update sim SOURCE=$(abspath $(ECO_SOURCE)/tree) BUILD=$(abspath $(CHANGE_DIR))/checks/update
+
 # the change's nets, its spares and the DRC windows that its nets cross,
 # filled where a run of CHANGE_DRC_RUNS checked them
 CHANGE_DRC_RUNS ?= $(CHANGE_DIR)/signoff $(wildcard $(CHANGE_DIR)/drc_seed*)
 DRC_WINDOWS_JOBS ?= 4
-CHANGE_PICTURE_TITLE ?= release 2.2: the nets of the change and the DRC windows that they cross
+CHANGE_PICTURE_TITLE ?= release 2.3: the nets of the change and the DRC windows that they cross
 
 .PHONY: picture-change drc-windows-change
 picture-change: $(CHANGE_DIR)/eco.def

@@ -1,7 +1,51 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
-source $::env(CHANGE_DATA)
 source $::env(LAYOUT_HOOKS)
+
+# the changes, each a data file in CHANGE_DATA applied in order
+# Roles, sources and new nets of each file take its net prefix, so that
+# names of two changes never meet.
+set data_islands {}
+set data_sources {}
+set data_cells {}
+set data_rewired {}
+foreach data $::env(CHANGE_DATA) {
+    set change_islands {}
+    set change_sources {}
+    set change_cells {}
+    set change_rewired {}
+    source $data
+    set prefix $change_net_prefix
+    foreach {role query} $change_islands {
+        if {[lindex $query 0] eq "midway"} {
+            lset query 1 $prefix[lindex $query 1]
+            lset query 2 $prefix[lindex $query 2]
+        }
+        lappend data_islands $prefix$role $query
+    }
+    foreach {source query} $change_sources {
+        lappend data_sources $prefix$source $query
+    }
+    foreach {role island_role master pins} $change_cells {
+        if {[string match near:* $island_role]} {
+            set island_role near:$prefix[string range $island_role 5 end]
+        } else {
+            set island_role $prefix$island_role
+        }
+        set named {}
+        foreach {pin name} $pins {
+            lappend named $pin $prefix$name
+        }
+        lappend data_cells $prefix$role $island_role $master $named
+    }
+    foreach {query pin name} $change_rewired {
+        lappend data_rewired $query $pin $prefix$name
+    }
+}
+set change_islands $data_islands
+set change_sources $data_sources
+set change_cells $data_cells
+set change_rewired $data_rewired
 
 set change_dir $::env(CHANGE_DIR)
 set base_db $change_dir/base/11_eco.odb
@@ -466,7 +510,7 @@ foreach {role island_role master pins} $change_cells {
     $inst setDoNotTouch 0
     foreach {pin name} $pins {
         if {![dict exists $nets $name]} {
-            set net [odb::dbNet_create $block $change_net_prefix$name]
+            set net [odb::dbNet_create $block $name]
             $net setSigType SIGNAL
             dict set nets $name $net
         }
@@ -687,10 +731,14 @@ foreach {role island_role master pins} $change_cells {
         }
     }
 }
-set read8 [[[driver_of [net_of_query $block [lindex $change_rewired 0]]] getInst] getName]
+foreach {query pin name} $change_rewired {
+    set rewired [[[driver_of [net_of_query $block $query]] getInst] getName]
+    foreach scene {slow fast} {
+        report_checks -path_delay min_max -scene $scene -through [get_pins $rewired/$pin] \
+            -fields {slew capacitance fanout} >> $report
+    }
+}
 foreach scene {slow fast} {
-    report_checks -path_delay min_max -scene $scene -through [get_pins $read8/[lindex $change_rewired 1]] \
-        -fields {slew capacitance fanout} >> $report
     report_checks -path_delay max -scene $scene -from [get_ports in_valid] -fields {slew capacitance fanout} >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $change_reports/change_limits.rpt

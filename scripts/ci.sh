@@ -60,12 +60,13 @@ tests_lane() {
     run_step units-control units-control
 }
 
-# release 2.2's change: its sources, model and the patched RTL's synthesis
+# the change: its sources, model, update engine and the patched RTL's synthesis
 # from the start, and its stage on the routed layout, the splice into
 # release 2.1's netlist and the proofs once the flow has built them
 change_lane() {
     run_step eco-sources eco-sources SIGNOFF_JOBS=$change_jobs
     run_step eco-model eco-model
+    run_step eco-units eco-units
     run_step eco-rtl-synth eco-rtl-synth
 }
 
@@ -107,7 +108,7 @@ wait
 # step that this list leaves out.
 steps="sources model units-arithmetic units-update units-control place early check-floorplan
     check-power-sources equiv eco layout-checks routing-checks check-routed equiv-last check-slvt-routed
-    check-spares-routed eco-sources eco-model eco-rtl-synth eco-change eco-synth eco-equiv eco-equiv-synth eco-spares"
+    check-spares-routed eco-sources eco-model eco-units eco-rtl-synth eco-change eco-synth eco-equiv eco-equiv-synth eco-spares"
 passed=0
 failed=0
 for path in "$log_dir"/*.result; do
