@@ -944,7 +944,7 @@ drc-windows-change: $(CHANGE_DIR)/eco.def
 .PHONY: eco-slack
 eco-slack:
 	$(MAKE) --no-print-directory slack SLACK_SIGNOFF=$(CHANGE_DIR)/signoff SLACK_DIR=$(CHANGE_DIR)/slack \
-	  SLACK_PATHS=flow/stall_paths.tcl
+	  SLACK_PATHS=flow/sigma_paths.tcl
 
 endif
 
