@@ -94,11 +94,11 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
    * - the change's reference against the patched RTL
      - ``make eco-equiv-synth``
      - the spliced reference, the patched RTL and the spliced stages
-     - EQUIVALENT, a complete proof (run equiv-1); seen to fail on a copy of the reference with one gate of the ``read_data[8]`` cone changed
+     - EQUIVALENT, a complete proof (runs equiv-1 and equiv-2); seen to fail on a copy of the reference with one gate of the ``read_data[8]`` cone changed (NOT EQUIVALENT, run equiv-1) and on one with the D gate of a sigma accumulator's bit 8 changed (INCONCLUSIVE, run equiv-2)
    * - the changed layout's netlist against the patched RTL
      - ``make eco-equiv-rtl``
      - the changed netlist with its scan chains, the patched RTL and the spliced stages
-     - a listed miss: INCONCLUSIVE, no relation between the registers found (run equiv-1). ``make eco-equiv`` and ``make eco-equiv-synth`` cover the same link in two proofs
+     - a listed miss: INCONCLUSIVE, no relation between the registers found (run equiv-1), and not run at release 2.3. ``make eco-equiv`` and ``make eco-equiv-synth`` cover the same link in two proofs
    * - DRC windows of a change
      - ``make drc-windows-change``
      - the sign-off runs' DRC folders and the change's DEF and net list

@@ -414,3 +414,44 @@ Run names refer to the table of runs.
      - moderate
      - Release 2.2's views come from the changed layout and its own configuration compares them, while the base configuration keeps comparing release 2.1's.
      - the rebuilt check of both configurations in the release run (run release-2.2)
+
+Sigma floor of release 2.3
+--------------------------
+
+F1 is a fault of releases 2.1 and 2.2. The change that mends it was worked through against the requirements, the specification and release 2.2's layout, and F2 to F5 come from that work.
+Run names refer to the table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A mode whose n falls under 2^-8 writes σ' = 0, so h = σ u is 0 in every later symbol and one LMS step alone must lift n over the floor, which needs σ ≥ 2^(k-4) with x along v. After a fade of a fraction of a millisecond a weak mode never returns, at every STEP, and only CONTROL.reinit, which clears every group, brings it back.
+     - serious
+     - A floored mode writes σ' = 2^-4 (256), the value of n = 2^-8 itself, and keeps u, so h never vanishes. The RTL loads the constant in both groups of each lane, and the model writes it.
+     - the model's fade tests at k = 1 to 6 with bounds on the symbols to return (``model/tests/test_fade.py``), the block case ``fade_return`` on the RTL and on the changed netlist in the sign-off's gate-level runs, and the update engine testbench on the patched RTL (``make eco-units``)
+   * - F2
+     - Egress sends 256 for a mode under the floor, the σ of a mode exactly at it, where releases 2.1 and 2.2 send 0. A precoder that reads σ = 0 as an absent mode would now load a weak one.
+     - moderate
+     - The interface states the value, and the integration notes tell the precoder to take σ at or near 2^-4 as a mode without gain. A mode that the channel lacks reports 256 in over 99% of the symbols, and the modes that the channel has are tracked exactly as with a floor of 0 (rank-3 channel in the model at k = 4).
+     - Egress in :doc:`interface`, Release 2.3 in :doc:`integration`, the floor tests of ``model/tests/test_lane.py`` and ``test_absent_mode_reports_floor`` in ``model/tests/test_fade.py``
+   * - F3
+     - Bit 8 of every sigma accumulator is an AO32 of the load, the pair result, the inverted floor and its own value. A constant in a mux needs new logic in front of 16 registers in two lanes, about 140 um apart.
+     - moderate
+     - One NAND2 for each lane and group forms result[8] or floor from the inverted nets already beside the accumulators, and both data pins of the four AO32 cells of that group move to it. The four NAND2 come from the islands b02_1 and b07_1, within about 10 um of the accumulators, and the paths keep over 150 ps of setup at SS and over 79 ps of hold at FF in the stage's timing.
+     - the change stage's path reports and the sign-off's timing on the changed layout (runs change-2 and signoff-11), and ``make eco-equiv`` and ``eco-equiv-synth`` (run equiv-2)
+   * - F4
+     - Both data pins of the AO32 cells leave the buffered pair result, so the inverter that drives it in each lane is left with no load. A metal-only change can't remove it.
+     - minor
+     - The inverter stays, driving nothing, and the reference of the equivalence sweeps it as the splice does every gate that nothing reads.
+     - ``make eco-equiv`` (run equiv-2), and the electrical and structure checks of run signoff-11
+   * - F5
+     - The change stage routes all of the change's nets in one pass, release 2.2's 44 among them, so release 2.2's wires are not kept: 12 of its nets take other routes in release 2.3.
+     - minor
+     - Release 2.2's paths are timed again on the new layout, and the frozen check holds the base layers to release 2.1, as for release 2.2.
+     - the sign-off's timing and frozen check of run signoff-11, and ``make eco-slack`` with release 2.2's named paths (run slack-6)

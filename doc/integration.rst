@@ -5,7 +5,8 @@ Integration notes
 Release 2.0 has two update lanes (``LANES`` = 2) in a die of 330.534 x 184.680 um, against one lane in a die of 297.108 x 166.050 um in releases 1.0 and 1.1.
 Release 2.1 keeps release 2.0's RTL, function, outline and abstract, and adds spare cells to the base layers for metal-only changes.
 Release 2.2 is release 2.1's base layers with one metal-only change, STATUS bit 8 (``stalled``).
-Figures on this page name their run: signoff-9, release-2.2, slack-5 and handoff-6 are release 2.2's, signoff-8, release-2.1 and handoff-5 release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
+Release 2.3 is the same base layers with release 2.2's change and a second one, the sigma floor, which lets a mode that faded under the norm floor return.
+Figures on this page name their run: signoff-11, change-2 and slack-6 are release 2.3's, signoff-9, release-2.2, slack-5 and handoff-6 release 2.2's, signoff-8, release-2.1 and handoff-5 release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
 
 Views
 -----
@@ -141,7 +142,8 @@ A change reroutes only the nets it touches: the trial change of run eco-trial-1,
 A change that is released carries its RTL and testbench change as a patch in ``eco/`` that make applies to a copy, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table against this base (base layers, pins, pin order and outline kept, the layers above M7 kept).
 Its whole run compares the changed netlist with the patched RTL, and the reset test, the scan test and ``make check-spares`` with its list of used pins run on its layout.
 The kit's deck runs on windows that the sign-off draws, so such a change also runs drc with further seeds on the windows that its rerouted nets cross.
-Release 2.2 is such a change (below): ``make eco-change`` applies ``flow/stall_flag.tcl`` to release 2.1's layout, and ``signoff/iolite_svd_eco.toml`` signs it off.
+Releases 2.2 and 2.3 are such changes (below): ``make eco-change`` applies the data files of ``CHANGE_DATA``, ``flow/stall_flag.tcl`` and, from release 2.3, ``flow/sigma_floor.tcl``, to release 2.1's layout, and ``signoff/iolite_svd_eco.toml`` signs the result off.
+Release 2.2's layout is rebuilt at its commit, 9a56c6d.
 The router moves neighbouring wires to make way for a change's nets, so the stage holds the wires of every net near the change as special wires while it routes, and only the change's own nets are rerouted.
 
 Release 2.2
@@ -258,6 +260,71 @@ Timing and power
 
 The change's own paths keep at least 119 ps of setup at SS and 17.7 ps of hold at FF, its scan hops in shift among them (run slack-5).
 The ``in_valid`` to ``in_ready`` path lost 32.1 ps at SS, because the first cell on the ``in_valid`` pin stands about 35 um from the island nearest the pin, where the held-off condition is formed, and its output gained that branch.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.1's layout with release 2.2's change and one more: a mode whose n falls under the norm floor in an update writes σ = 2^-4 (256 in UQ4.12) in place of 0 and keeps its u (Norm floors in :doc:`specification`).
+In releases 2.1 and 2.2 such a mode starts every later symbol from h = 0, and a mode weaker than 2^(k-4) never returns from there, so one short fade loses it until CONTROL.reinit.
+In release 2.3 it returns once the channel has it again, within the symbols that the model's fade tests bound: 100 at k = 1, 150, 250, 400, 800 and 1,600 at k = 6.
+Nothing else changes at the ports or registers, and STATUS is release 2.2's.
+
+Egress sends ``out_sigma`` = 256 and the old u and v for a floored mode, where releases 2.1 and 2.2 send 0.
+A mode that the channel lacks therefore reports about 256 and not 0. In the model's test of a rank-3 channel at k = 4 (``test_absent_mode_reports_floor``) it reports 256 in over 99% of the symbols after convergence and never less than 252, and the three modes of the channel come out exactly as with a floor of 0.
+The precoder should take a σ at or near 2^-4 (0.0625) as a mode without gain.
+Firmware needs no CONTROL.reinit after a fade.
+
+The ports, pins, outline, LEF and throughput are release 2.1's, so a top that placed release 2.0, 2.1 or 2.2 keeps its placement and takes release 2.3's GDS, netlist, parasitics, constraints and timing models (``release/2.3/iolite_svd_ss.lib`` and ``_ff.lib``).
+``make eco-handoff`` writes them from release 2.3's layout, and the rebuilt check of run signoff-11 found the committed models equal to those built and the LEF equal to release 2.1's.
+
+Masks
+~~~~~
+
+As for release 2.2, every cell stands where it stood in release 2.1 with the same master, and M8, M9 and the vias V7 to V9 are unchanged (frozen check of run signoff-11 against release 2.1's layout rebuilt from commit f0e1aaa).
+The change has shapes on M1 to M7 and the vias V1 to V6, so the same 13 masks as for release 2.2 are cut again, against either release 2.1's or release 2.2's set.
+
+Spares
+~~~~~~
+
+Release 2.3 uses 21 of the 1,460 spares, release 2.2's 17 and four NAND2x1, two in island b02_1 beside lane 0's sigma accumulators and two in b07_1 beside lane 1's, and reroutes 60 nets, every one in its own list (run change-2).
+Each NAND2 forms the pair result's bit 8 or the floor of one lane and group, and drives both data pins of the four AO32 cells that load bit 8 of that group's sigma slices.
+The inverter that drove the pair result into those cells in each lane now drives nothing, since a metal-only change can't remove it.
+NAND2x1 now has 288 left, and b02_1 and b07_1 keep two NAND2x1 each; the other counts are release 2.2's.
+Release 2.3 adds no register, so the scan chains are release 2.2's (Scan chains of release 2.2).
+
+Timing and power of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (signoff-9)
+     - Release 2.3 (signoff-11)
+   * - setup slack at SS
+     - +9.0 ps
+     - +8.9 ps
+   * - hold slack at FF
+     - +10.3 ps
+     - +10.3 ps
+   * - ``in_valid`` to ``in_ready`` at SS
+     - +35.0 ps (run slack-5)
+     - +40.0 ps (run slack-6)
+   * - power at TT in the workload
+     - 95.31 mW
+     - 95.31 mW
+   * - static drop by the sign-off, VDD and VSS
+     - 0.55%, 0.70%
+     - 0.55%, 0.71%
+   * - SLVT share
+     - 28.01%
+     - 28.01%
+   * - symbol cycles
+     - 9,489
+     - 9,489
+
+The sigma floor's paths keep at least 181.1 ps of setup at SS and 85.7 ps of hold at FF, and release 2.2's flag paths at least 124.4 ps and 18.8 ps (run slack-6).
+The stage routes release 2.2's nets again with the new ones, and 12 of release 2.2's 44 nets took other routes (run change-2), so release 2.2's paths were timed again on this layout.
 
 Pins
 ----

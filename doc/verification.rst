@@ -179,6 +179,29 @@ The model's own tests check the order edge by edge.
 
 In run signoff-9 the ten runs pass on the patched RTL, on the spliced reference netlist and on the changed layout's netlist from three random starts and all ones, coverage reaches 99.87% of lines and 99.66% of branches, and the mutant check catches 28 of 30 and 19 of 20 in control logic, with the three survivors of release 2.1 (below) and none in the new logic.
 
+Release 2.3
+-----------
+
+Release 2.3's testbench is the same patched copy with patches 4 to 6 of ``eco/`` applied as well.
+They change no line of the existing cases, since no mode of theirs reaches the n floor, and add one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``+test=fade_return``
+     - two groups at STEP = 1 take symbols with y = 0 and x along v_1, which halve mode 1 of group 0 until it is under the floor after 5 symbols. Group 0 then takes 24 symbols at STEP = 4 of diag(1.0, 1.0, 0.5, 0.25) with QPSK training and noise. Every egress beat is compared with the model, whose mode 1 must reach the floor and end at 0.25 or more
+     - F1, F2
+
+On release 2.2's RTL the run fails at the first floored beat, which carries σ = 0 where 256 is expected, with 20 errors in all.
+The model's fade tests (``model/tests/test_fade.py``) converge on the convergence test's channel, fade it (y noise alone, or the channel at 0.2 or 0.1 of its gain) and restore it at every STEP from 1 to 6, and require every mode to return to the convergence test's σ limit within a bound of 100 to 1,600 symbols.
+With the old floor of 0 they fail in 16 of 18 cases, and a test of their own holds that modes 1 to 3 then stay at 0 for 600 symbols at STEP = 4.
+The update engine testbench (``make eco-units``) takes its floor cases from the patched model, so its 12 floored modes expect 256.
+
+In run signoff-11 the eleven runs pass on the patched RTL, on the spliced reference netlist and on the changed layout's netlist, coverage reaches 99.87% of lines and 99.66% of branches, and the mutant check catches 29 of 30 and 19 of 20 in control logic, with two survivors of release 2.1 (below, the reciprocal square root and the write rotation) and none in the new logic.
+
 Mutation result
 ---------------
 

@@ -66,10 +66,10 @@ index c2063b9..7fe68e5 100644
          row = symbol - (symbols - WINDOW)
 diff --git a/model/tests/test_fade.py b/model/tests/test_fade.py
 new file mode 100644
-index 0000000..9c7d86e
+index 0000000..761596b
 --- /dev/null
 +++ b/model/tests/test_fade.py
-@@ -0,0 +1,97 @@
+@@ -0,0 +1,114 @@
 +import copy
 +from functools import cache
 +
@@ -167,6 +167,23 @@ index 0000000..9c7d86e
 +    during, after = fade(4, 0.0)
 +    assert (during == 0).any(axis=0).all()
 +    assert (after[:, 1:] == 0).all()
++
++
++# a mode that the channel lacks reports the floor, and the modes ahead of it
++# are those of the old floor of 0
++def test_absent_mode_reports_floor(monkeypatch):
++    def absent(floor):
++        monkeypatch.setattr(lane, "SIGMA_FLOOR", floor)
++        generator = np.random.default_rng(0)
++        u_true, v_true, _ = channel(generator)
++        matrix = u_true @ np.diag([2.0, 1.0, 0.5, 0.0]) @ v_true.conj().T
++        return run(one_group(4), generator, matrix, 1500)[500:]
++
++    floored = absent(256)
++    old = absent(0)
++    assert (floored[:, 3] >= 252).all() and (floored[:, 3] == 256).mean() > 0.99
++    assert (old[:, 3] == 0).all()
++    assert (floored[:, :3] == old[:, :3]).all()
 diff --git a/tests/make_cases.py b/tests/make_cases.py
 index 7ebbb71..fbebe96 100644
 --- a/tests/make_cases.py

@@ -21,7 +21,7 @@ The files of release 2.1 stay as they are.
    * - ``5_floor_model.patch``
      - Release 2.3. The model writes ``SIGMA_FLOOR`` for a mode under the n floor, and the two floor tests of ``model/tests/test_lane.py`` expect it.
    * - ``6_fade_tests.patch``
-     - Release 2.3. Adds ``model/tests/test_fade.py``, fades of the convergence test's channel followed by its return, at k = 1 to 6, and one case of the block testbench, ``fade_return``, whose run is added to ``design.json``. The convergence test's channel is split into functions that the fade tests import.
+     - Release 2.3. Adds ``model/tests/test_fade.py``, fades of the convergence test's channel followed by its return at k = 1 to 6, and a mode that a rank-3 channel lacks, and one case of the block testbench, ``fade_return``, whose run is added to ``design.json``. The convergence test's channel is split into functions that the fade tests import.
 
 Sign-off runs the testbench from the project's root, so the patched testbench reads its cases from ``build/eco_source/tree/tests/cases/``.
 The path stands in one line of ``tb/iolite_svd_tb.sv``::

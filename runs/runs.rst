@@ -579,6 +579,46 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`drc-6`
+   * - change-2
+     - a2443ed, copy of the layout of signoff-8
+     - release 2.3's metal-only change, release 2.2's and the sigma floor, 21 spares, 60 nets rerouted, 0 cells moved, two tries
+     - +5.6
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 37,853 (63%)
+     - :doc:`change-2`
+   * - equiv-2
+     - a2443ed, layout of change-2
+     - ``make eco-equiv`` and ``eco-equiv-synth``, both EQUIVALENT; proofs against a wrong reference end INCONCLUSIVE
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`equiv-2`
+   * - signoff-11
+     - a2443ed, layout of change-2
+     - whole sign-off of ``iolite_svd_eco`` with the record, ``SIGNOFF PASS``, 30 checks, 47 min at ``-j 8``
+     - +8.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`signoff-11`
+   * - slack-6
+     - b9c65ad, layout of signoff-11
+     - slack by group and the change's paths, release 2.2's and the sigma floor's
+     - +8.9
+     - 0
+     - +10.3
+     - 
+     - 
+     - 
+     - :doc:`slack-6`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.

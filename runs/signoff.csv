@@ -26,8 +26,8 @@ iolite_svd_eco,floorplan_utilization_pct,63.1568
 iolite_svd_eco,hold_slack_ns,0.010304
 iolite_svd_eco,max_delays_ns,10.714
 iolite_svd_eco,period_ns,0.714
-iolite_svd_eco,power_mw,95.3106
-iolite_svd_eco,setup_slack_ns,0.008995
-iolite_svd_eco,synth_cells,115091
+iolite_svd_eco,power_mw,95.3119
+iolite_svd_eco,setup_slack_ns,0.008941
+iolite_svd_eco,synth_cells,115119
 iolite_svd_eco,timed_endpoints,79974
-iolite_svd_eco,wire_length_um,1.05793e+06
+iolite_svd_eco,wire_length_um,1.05799e+06
