@@ -39,7 +39,8 @@ Views
      - ``make handoff``
      - ``build/iolite_svd/handoff/columns.tcl``, ``spares.tcl``, ``iolite_svd_pdn.def``
 
-Release 2.2's views come from the changed layout: ``make eco-handoff`` writes the GDS, netlist, parasitics, constraints and timing models to ``build/iolite_svd_eco/handoff``, and ``make eco-release`` commits its Liberty to ``release/2.2/iolite_svd_ss.lib`` and ``iolite_svd_ff.lib``.
+Release 2.3's views come from the changed layout: ``make eco-handoff`` writes the GDS, netlist, parasitics, constraints and timing models to ``build/iolite_svd_eco/handoff``, and ``make eco-release`` commits its Liberty to ``release/2.3/iolite_svd_ss.lib`` and ``iolite_svd_ff.lib``.
+Release 2.2's Liberty stays in ``release/2.2``, written the same way at its commit.
 Its LEF is ``release/iolite_svd.lef``, which ``make eco-handoff`` holds byte for byte to the one it writes, and its placement scripts are release 2.1's.
 
 The views come from the database of the ECO stage, the last of the flow, and the files in ``build/iolite_svd/handoff`` are written again by every ``make handoff``.
