@@ -443,7 +443,7 @@ Run names refer to the table of runs.
    * - F3
      - Bit 8 of every sigma accumulator is an AO32 of the load, the pair result, the inverted floor and its own value. A constant in a mux needs new logic in front of 16 registers in two lanes, about 140 um apart.
      - moderate
-     - One NAND2 for each lane and group forms result[8] or floor from the inverted nets already beside the accumulators, and both data pins of the four AO32 cells of that group move to it. The four NAND2 come from the islands b02_1 and b07_1, within about 10 um of the accumulators, and the paths keep over 150 ps of setup at SS and over 79 ps of hold at FF in the stage's timing.
+     - One NAND2 for each lane and group forms result[8] or floor from the inverted nets already beside the accumulators, and both data pins of the four AO32 cells of that group move to it. The four NAND2 come from the islands b02_1 and b07_1, within 25 um of every accumulator that they feed, and the paths keep over 150 ps of setup at SS and over 79 ps of hold at FF in the stage's timing.
      - the change stage's path reports and the sign-off's timing on the changed layout (runs change-2 and signoff-11), and ``make eco-equiv`` and ``eco-equiv-synth`` (run equiv-2)
    * - F4
      - Both data pins of the AO32 cells leave the buffered pair result, so the inverter that drives it in each lane is left with no load. A metal-only change can't remove it.
