@@ -619,6 +619,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 
      - 
      - :doc:`slack-6`
+   * - ci-10
+     - 334b2b8, clean clone
+     - ``.ci/run``, 26 of 26 steps in 22 min 41 s, ``eco-units`` among them
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`ci-10`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
