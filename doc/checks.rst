@@ -98,7 +98,7 @@ Builds go to ``build/checks/``, and the team's tools are reached only through ``
    * - the changed layout's netlist against the patched RTL
      - ``make eco-equiv-rtl``
      - the changed netlist with its scan chains, the patched RTL and the spliced stages
-     - a listed miss: INCONCLUSIVE, no relation between the registers found (run equiv-1), and not run at release 2.3. ``make eco-equiv`` and ``make eco-equiv-synth`` cover the same link in two proofs
+     - a listed miss: INCONCLUSIVE, no relation between the registers found (runs equiv-1 and equiv-2). ``make eco-equiv`` and ``make eco-equiv-synth`` cover the same link in two proofs
    * - DRC windows of a change
      - ``make drc-windows-change``
      - the sign-off runs' DRC folders and the change's DEF and net list

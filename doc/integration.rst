@@ -283,6 +283,7 @@ Masks
 
 As for release 2.2, every cell stands where it stood in release 2.1 with the same master, and M8, M9 and the vias V7 to V9 are unchanged (frozen check of run signoff-11 against release 2.1's layout rebuilt from commit f0e1aaa).
 The change has shapes on M1 to M7 and the vias V1 to V6, so the same 13 masks as for release 2.2 are cut again, against either release 2.1's or release 2.2's set.
+The kit's deck found no violation in the sign-off's own draw of run signoff-11, which holds 17 of the 92 windows that the change's nets cross; the other 75 were not checked on release 2.3's layout (``make drc-windows-change``).
 
 Spares
 ~~~~~~
@@ -667,7 +668,7 @@ The top must balance its own clock at the block's ``clk`` port against these ins
 Scan
 ----
 
-All 19,004 flip-flops of release 2.1 are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and release 2.2 adds three (Scan chains of release 2.2).
+All 19,004 flip-flops of release 2.1 are scan flip-flops in 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and release 2.2 adds three (Scan chains of release 2.2), which release 2.3 keeps without adding any.
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``reg_clk`` carry the 100 MHz shift clock, and every clock gate is open.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk`` registers.
 The scan flip-flops of the kit have an inverting output, so a chain with an odd number of inversions delivers its data inverted.

@@ -340,7 +340,8 @@ The two floors act independently.
 The floored σ_i' is the value that n = 2^-8 itself gives, so h = σ_i u_i never vanishes.
 A mode that fades under the floor is therefore refined in every later symbol from an h of norm 2^-4, and it returns once the channel has the mode again.
 The model's fade tests give the number of symbols within which it returns for each step size.
-Egress reports σ_i = 256 for a mode under the floor, as for a mode exactly at it. Just above the floor the rounding of n and g gives σ_i' from 252 up.
+Egress reports σ_i = 256 for a mode under the floor, as for a mode exactly at it.
+Just above the floor the rounding of n and g gives σ_i' from 252 up.
 
 Releases 2.1 and 2.2 write σ_i' = 0 instead.
 A mode then starts its next symbol from h = 0 and returns only when one LMS step alone lifts n above the floor, which a mode weaker than 2^(k-4) never does.

@@ -38,5 +38,8 @@ At commit a2443ed, on the checkout's build of release 2.1 and of the change (run
      -
      - 12 min 24 s
 
+``make eco-equiv-rtl THREADS=4``, the changed layout's netlist with its scan chains straight against the patched RTL, ended INCONCLUSIVE (exit 2) after 13 min 32 s, with no relation found between the registers, as for release 2.2; it stays a listed miss, and the two proofs above cover the same link.
+It ran at commit 3c712ff beside the release run of release 2.3.
+
 Both proofs of the chain are complete, with the claims of release 2.2's (run equiv-1): ``scan_en`` held at 0 in the layout's proof, registers free, an x of the RTL taken as any value, the 13 SRAMs compared at their pins, and pulses on clocks and resets not looked for.
 The three proofs against a wrong reference end without a proof and fail the target, but they name no differing point, unlike release 2.2's test of a changed gate against the patched RTL, which ended NOT EQUIVALENT at ``reg_rdata[8]``.
