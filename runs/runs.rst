@@ -629,6 +629,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 
      - :doc:`ci-10`
+   * - release-2.3
+     - 3c712ff, clean clone
+     - ``make -j 3 signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS`` of both configurations, 31 checks each, 1 h 51 min, 35.9 GB with DRC draws beside it
+     - +8.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 37,853 (63%)
+     - :doc:`release-2.3`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
