@@ -6,7 +6,7 @@ Release 2.0 has two update lanes (``LANES`` = 2) in a die of 330.534 x 184.680 u
 Release 2.1 keeps release 2.0's RTL, function, outline and abstract, and adds spare cells to the base layers for metal-only changes.
 Release 2.2 is release 2.1's base layers with one metal-only change, STATUS bit 8 (``stalled``).
 Release 2.3 is the same base layers with release 2.2's change and a second one, the sigma floor, which lets a mode that faded under the norm floor return.
-Figures on this page name their run: signoff-11, change-2 and slack-6 are release 2.3's, signoff-9, release-2.2, slack-5 and handoff-6 release 2.2's, signoff-8, release-2.1 and handoff-5 release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
+Figures on this page name their run: signoff-11, release-2.3, change-2 and slack-6 are release 2.3's, signoff-9, release-2.2, slack-5 and handoff-6 release 2.2's, signoff-8, release-2.1 and handoff-5 release 2.1's, signoff-7, release-2.0 and handoff-4 release 2.0's.
 
 Views
 -----
@@ -283,7 +283,7 @@ Masks
 
 As for release 2.2, every cell stands where it stood in release 2.1 with the same master, and M8, M9 and the vias V7 to V9 are unchanged (frozen check of run signoff-11 against release 2.1's layout rebuilt from commit f0e1aaa).
 The change has shapes on M1 to M7 and the vias V1 to V6, so the same 13 masks as for release 2.2 are cut again, against either release 2.1's or release 2.2's set.
-The kit's deck found no violation in the sign-off's own draw of run signoff-11, which holds 17 of the 92 windows that the change's nets cross; the other 75 were not checked on release 2.3's layout (``make drc-windows-change``).
+The kit's deck found no violation in the sign-off's draw and eight more (run drc-7), which hold 77 of the 92 windows that the change's nets cross, all 19 of the sigma floor's among them; 15 windows over the SRAM row, crossed by release 2.2's nets, were not checked on release 2.3's layout (``make drc-windows-change``).
 
 Spares
 ~~~~~~

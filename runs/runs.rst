@@ -639,6 +639,16 @@ Area is the design area of cells and SRAMs with its share of the core.
      - 0
      - 37,853 (63%)
      - :doc:`release-2.3`
+   * - drc-7
+     - c646aa6, layout of signoff-11
+     - the sign-off's draw and 8 seeds, 77 of the change's 92 windows and 409 of the die's 646 checked
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`drc-7`
 
 ``.ci/run`` on a clean clone of commit 7e9ea17, with an empty HOME, passed all 15 steps in 57 minutes beside run signoff-4.
 In three lanes (run ci-1) the best clean-clone run, at commit 3adf8f2, passed all 15 steps in 34 min 49 s, against the aim of 30.
