@@ -1,5 +1,5 @@
 equiv-2: release 2.3's changed netlist proved equal to the patched RTL
-=====================================================================
+======================================================================
 
 Release 2.3's reference (``files.synth`` of ``signoff/iolite_svd_eco.toml``) is the RTL with patches 1 to 6 synthesized whole and spliced into release 2.1's synthesized netlist (``scripts/eco_netlist.py``), as for release 2.2.
 The splice found 3 registers added and 17 changed: ``u_reg_port.read_data[8]`` of release 2.2 and bit 8 of the 16 sigma accumulator slices (groups a and b, modes 0 to 3, lanes 0 and 1), and no other.
