@@ -158,6 +158,8 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``reg_clk`` are asynchronous to each other, and both must run whenever either reset is asserted or released.
+Either clock may run at any frequency up to its nominal one, in any ratio to the other.
+``reg_clk`` may stop while no access is in progress, and ``clk`` while no beat is offered, no update, egress or initialization runs, no CONTROL write is pending and no access is in progress.
 ``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs.
 Each is sampled by a two-flop synchronizer in its own domain, followed by one register stage that feeds the logic, and ``reg_rst_n`` has a second synchronizer into ``clk`` for the core half of the register-port handshake.
 Inside the block every reset is synchronous.
@@ -174,7 +176,7 @@ Edge 0 is the first edge that samples the reset input at its new level.
      - ``reg_rst_n`` (reg_clk)
    * - minimum low time at the pin
      - 4 cycles
-     - 4 cycles, with ``clk`` running
+     - 4 cycles, and at least 3 cycles of ``clk``, with ``clk`` running
    * - registers take their reset values
      - at edge 3 after the fall
      - at edge 3 after the fall
@@ -192,6 +194,7 @@ Edge 0 is the first edge that samples the reset input at its new level.
      - kept
 
 At power-up the registers hold unknown values until the first reset of their domain reaches them.
+At power-up ``reg_rst_n`` must be low for its minimum time before ``rst_n`` first rises, because the core half of the register-port handshake is reset only by ``reg_rst_n``.
 Up to edge 3 after that reset's first fall, ``in_ready``, ``out_valid`` and ``reg_ack`` are unknown and may show a transfer, which the neighbouring blocks must ignore.
 
 A core reset (``rst_n`` alone) returns the whole ``clk`` domain to its reset state, except the core half of the register-port handshake.
@@ -249,15 +252,16 @@ An update starts when all of these hold: the oldest full buffer is waiting, CONT
 The update takes the buffer's written bitmap and a working copy of STEP, which are used for the whole update.
 It updates each written group and leaves every other group unchanged.
 When its last bank write is done, the buffer becomes free and egress starts on that symbol with the GROUPS value sampled for it.
+When a symbol's end-of-symbol beat is accepted at edge A on an idle block with run at 1, its buffer is free again, and ``in_ready`` is high if it was low for want of it, from edge A + U + 8, and ``out_valid`` is high for its first beat from edge A + U + 14, where U is the update time of :doc:`schedule`.
 
 A symbol boundary is any cycle with no update running, no egress bank read left to issue and no initialization running.
 A CONTROL write takes effect at the next symbol boundary, before an update can start there.
 STATUS.pending is 1 from the write until then.
-When the block is idle this happens within a few cycles of the write, and during traffic it waits for the running symbol's egress reads.
+When the block is idle this happens within two cycles of the edge at which the core performs the write, and during traffic it waits for the running symbol's egress reads.
 
 After a core reset, and at a boundary where a re-initialize request takes effect, the banks are initialized.
 Every address of U_i and V_i (i = 0 to 3) gets the column e_i, with entry i at I = 32767 and Q = 0 and every other entry 0, and every address of S gets σ_0 to σ_3 = 1.0 (4096).
-One address is written each cycle, and the whole initialization takes about 260 cycles.
+One address is written each cycle, and the initialization ends at most 260 cycles after it starts (edge 3 after ``rst_n`` rises, or the boundary at which a re-initialize takes effect).
 STATUS.initialized is 0 from the start until then, and no update starts before it.
 
 With two lanes an update takes 8,282 cycles from its start, and a symbol of 256 groups is out about 9,490 cycles after its end-of-symbol beat, against 19,040 cycles a symbol.
@@ -471,11 +475,11 @@ Colliding requests
    * - STATUS write with bit 8 at 1, performed at the edge at which a held-off beat sets ``stalled`` (release 2.2)
      - the set wins, and bit 8 stays 1
    * - register access and core reset
-     - an access acknowledged before the core reset took effect is complete, and a write in it is then undone by the reset. An access not yet acknowledged waits and is performed after the reset ends, on the reset values. During the reset the acknowledge level does not change, so ``reg_ack`` may stay high until the reset ends even if ``reg_req`` falls
+     - an access that the core half performed before the core reset took effect is complete, and a write in it is then undone by the reset, even where ``reg_ack`` rises after the reset took effect. An access that the core half has not performed waits and is performed after the reset ends, on the reset values. During the reset the acknowledge level does not change, so ``reg_ack`` may stay high until the reset ends even if ``reg_req`` falls
    * - register access and register-port reset
      - the access is abandoned and ``reg_ack`` is low. A write in it is performed entirely or not at all, and the host must not assume either. A read has no effect. The host must lower ``reg_req`` during the reset, because a request still high after it is served as a new access
    * - core reset while ``stalled`` is 1 (release 2.2)
-     - the flag is 0 from edge 3 after ``rst_n`` falls. A read acknowledged before the reset took effect gives bit 8 at 1
+     - the flag is 0 from edge 3 after ``rst_n`` falls. A read that the core half performed before the reset took effect gives bit 8 at 1
    * - register-port reset while ``stalled`` is 1 (release 2.2)
      - the flag stays 1 until a STATUS write or a core reset clears it
    * - first register access after a core reset (release 2.2)

@@ -129,7 +129,7 @@ Runs
      - reset values of every register, read from the first ``reg_clk`` cycle after reset on. A core reset during ingress, during an update and during egress, each with a beat offered through the reset and a register read in the first cycle after it. A register-port reset during a STEP write while a symbol is in egress, after which STEP must hold the old or the new value, and seven register-port resets while a read's acknowledge is on its way, each followed by a read in the first cycle after the reset
      - L1, R4
    * - ``+test=crossing``
-     - a core reset during a GROUPS write and during a STEP read, at each handshake phase (request up, acknowledge seen, request down, idle) and at offsets 625 ps apart, 16 across two ``reg_clk`` periods from the request and 8 across one period for the other phases. An access acknowledged before the reset must give the old read value or read back the reset value after a write. Any other access must finish with the old or the reset value and never a mix
+     - a core reset during a GROUPS write and during a STEP read, at each handshake phase (request up, acknowledge seen, request down, idle) and at offsets 625 ps apart, 16 across two ``reg_clk`` periods from the request and 8 across one period for the other phases. An access whose ``reg_ack`` rose before ``rst_n`` fell must give the old read value or read back the reset value after a write. Any other access must finish with the old or the reset value and never a mix
      - L2
    * - ``+test=groups``
      - GROUPS = 1, with one beat and with a repeated beat. GROUPS writes of 0, 257, 512 and 65,537 (ignored), 256 and 1, STEP writes out of range, reserved CONTROL bits and unmapped addresses. The end-of-symbol beat on group 0 at GROUPS = 256, on a dropped beat, and alone. A GROUPS write in mid-symbol, between symbols and right after a core reset
