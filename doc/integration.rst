@@ -547,31 +547,30 @@ Supplies
 The block's supply pins are its M9 straps, VDD and VSS, with 21 and 18 shapes in the abstract (run handoff-4).
 Signals use M1 to M7, and M8 and M9 carry only power.
 The static drop was analysed with each rail fed over the footprint of 16 um bump pads on a 50 um pitch placed on the M9 straps, three straps of 2.8 um under each pad (run flow-6).
-That gives 28 VDD pads with 420 feed points and 18 VSS pads with 270 (run signoff-7).
+That gives 28 VDD pads with 420 feed points and 18 VSS pads with 270 (runs signoff-11 and change-2).
 The top must feed the macro at least that densely, and its own drop adds to the block's, so the 3% limit is shared between the levels.
 
-.. list-table:: Static drop of each rail, run signoff-7
+.. list-table:: Static drop of each rail on release 2.3's layout, runs signoff-11 and change-2
    :header-rows: 1
 
    * - Rail
-     - Sign-off, TT at 0.7 V, workload power
-     - Project check, SS at 0.63 V
+     - Sign-off, TT at 0.7 V, workload power (signoff-11)
+     - Project check, SS at 0.63 V (change-2)
      - Left to the top
    * - VDD
-     - 0.54% (3.76 mV)
-     - 1.85% (11.7 mV)
-     - 1.15%
+     - 0.55% (3.88 mV)
+     - 1.47% (9.3 mV)
+     - 1.53%
    * - VSS
-     - 0.79% (5.51 mV)
-     - 2.40% (15.1 mV)
-     - 0.60%
+     - 0.71% (4.94 mV)
+     - 2.46% (15.5 mV)
+     - 0.54%
 
-The sign-off reads the drop at the typical corner with the power of the workload, 95.24 mW.
+The sign-off reads the drop at the typical corner with the power of the workload, 95.31 mW.
 The project's check (``make ir-drop``, see :doc:`checks`) spreads 112 mW of logic over the cells by their vectorless power at 1.4 GHz and 50 mW of SRAM budgets over the macros, at the slow corner's supply, and reads more.
 The share left to the top is the 3% less the larger of the two.
-The worst VSS point lies at the south edge, at (297.7, 2.2) um, below the lowest row of VSS pads.
-Release 1.1 left 0.72% on VDD and 0.77% on VSS, with its logic costed at 70 mW (run release-1.1).
-The VSS share is smaller now because the two-lane logic is costed at 112 mW and the lowest VSS pads stand 42 um above the south edge, against 33 um in release 1.
+Release 2.1's layout, the base layers of the change, gives the same project check figures (run release-2.1) and 0.55% and 0.70% in its sign-off at 95.30 mW (run signoff-8), so the shares hold for it too.
+The worst VSS point of the project's check lies at the south edge, at (273.1, 7.6) um, below the lowest row of VSS pads, which stand 42 um above that edge; this makes the VSS share the smaller one.
 
 Keep-out
 --------
@@ -617,6 +616,7 @@ Clocks and resets
 
 ``clk`` and ``reg_clk`` are asynchronous.
 Both reset inputs are asynchronous and are synchronized inside the block, so the top needs no reset synchronizer for them.
+At power-up the top must hold ``reg_rst_n`` low for its minimum time before ``rst_n`` first rises; the order, the minimum low times and the clock limits are given under Clocks and resets in :doc:`interface`.
 In scan shift both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1.
 The hand-off constraints count every port delay from the clock edge at the block's clock port, the block's own insertion included, so the top measures each port path against the edge at that port.
 The models give the insertion of each tree as the clock tree paths of its clock pin.

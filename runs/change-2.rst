@@ -56,3 +56,7 @@ Figures
      - 41 s at 8 threads
 
 ``make eco-spares`` passes with 21 used spares, and ``make eco-floorplan``, ``eco-scan``, ``check-slvt``, ``ir-drop`` and ``reset-x-eco`` pass on the changed layout (``make eco-project-checks``, 1 min 17 s).
+The drop check read ``build/iolite_svd_eco/eco.def`` and printed::
+
+  PASS ir drop VDD: 1.47% of 0.63 V, 9.3 mV at _218447_ (117.7200, 89.9100), average 1.7 mV over 828067 pins, fed at 420 points (limit 3%)
+  PASS ir drop VSS: 2.46% of 0.63 V, 15.5 mV at remap44932 (273.1320, 7.5600), average 3.0 mV over 828067 pins, fed at 270 points (limit 3%)
